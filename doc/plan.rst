@@ -1,0 +1,949 @@
+Hit concentrator plan
+=====================
+
+The hit concentrator core takes hits from eight wire-chamber links and keeps
+the earliest hit of each channel in each window of 32 experiment ticks. It
+stores up to 64 hits a link a window in one SRAM per link and sends one
+CRC-protected frame per window to the serializer, one 32-bit word per core
+cycle. It is one flat block (``hit_concentrator``) in sky130A with the
+``sky130_fd_sc_hd`` cells and eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+SRAMs. The targets are those of the Saloon-HMC block implementation
+specification, section Targets. What you see at the ports and registers is
+specified in the hit concentrator interface specification, and this plan
+refers to it for every rule that a testbench checks.
+
+
+Design
+------
+
+A hit passes through the units below in order. Each link has its own copy of
+the units from the link capture to the prefetch FIFO, so the eight links meet
+only at the merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Link capture
+     - ``link_capture``
+     - ``exp_clk``
+     - Registers the link's pins and tags each hit with its window
+   * - Window timer
+     - ``window_timer``
+     - ``exp_clk``
+     - Counts ticks and windows, handles ``time_sync`` and sends each window
+       open to the core
+   * - Hit FIFO
+     - ``hit_fifo``
+     - ``exp_clk`` to ``core_clk``
+     - Asynchronous FIFO, 8 entries of 34 bits, Gray pointers
+   * - Window control
+     - ``window_control``
+     - ``core_clk``
+     - Acknowledges each window open, drains, and closes windows
+   * - Hit pipeline
+     - ``hit_pipeline``
+     - ``core_clk``
+     - Checks, mask, corrected time, window and bin
+   * - Ring buffer
+     - ``ring_buffer``
+     - ``core_clk``, gated
+     - Earliest-hit filter, bin occupancy, SRAM port 0 writes
+   * - Window budget
+     - ``window_budget``
+     - ``core_clk``
+     - Class counts, remaining slots R and cut bin B at each close
+   * - Readout
+     - ``readout``
+     - ``core_clk``
+     - SRAM port 1 reads in bin order, bin sort, transport
+   * - Prefetch FIFO
+     - ``prefetch_fifo``
+     - ``core_clk``
+     - Per-link queue at the merge, sized to the credit loop
+   * - Merge
+     - ``merge``
+     - ``core_clk``
+     - Eight-way earliest-time merge, one word per cycle
+   * - Framer
+     - ``framer``
+     - ``core_clk``, gated
+     - Header, hits, trailer and CRC-32 to the ``out_*`` pins
+   * - AHB-Lite slave
+     - ``ahb_slave``
+     - ``fabric_clk``
+     - Decodes accesses and carries them to the core by request and
+       acknowledge
+   * - Register file
+     - ``register_file``
+     - ``core_clk``
+     - Configuration registers and event counters
+
+Shared types and constants (field widths, counter indices, frame word layouts,
+register addresses and the drain time D) are held in ``hit_concentrator_pkg``.
+Synchronizers, reset synchronizers, clock gates and the SRAM stand behind the
+wrappers ``sync_bits``, ``reset_sync``, ``clock_gate`` and ``sram_256x32``.
+
+
+Windows and hit tags
+--------------------
+
+One ``exp_clk`` cycle (23.623 ns) is one tick, and a window is 32 ticks
+(755.9 ns). Hit times are given in fine units of 1/32 tick (0.738 ns), and
+the 16-bit corrected time covers 64 windows, so the window number has 6 bits.
+The corrected time and its split into window, bin and fine time are defined
+in the hit concentrator interface specification, section Hit input.
+
+A window is 63.50 core cycles at 84.0 MHz and 66.15 core cycles at 87.5 MHz.
+These two figures set every throughput margin below.
+
+The window timer keeps the tick, the window number W, a 2-bit sequence S
+that counts every window opened and never jumps, a blank countdown and a
+resync flag. Each link capture tags its hit with ``{W, S, blank, prev_ok}``
+from the timer state of the sample, so the core judges a hit against the
+window in which it was captured and not against the core's own view of time.
+This makes the outcome independent of the phase between the clocks. S selects
+the ring quarter, so the quarter of a hit is fixed at capture. The flag
+``prev_ok`` is set when window W opened by a normal tick wrap and window W-1
+was not blank. Only then may a hit tagged W be stored as a late hit of W-1.
+
+
+Window timer and window control
+-------------------------------
+
+Each window open is sent from the window timer to the window control as a
+toggle on a request line, with the fields ``{W, S, blank, resync}`` held
+stable beside it. The request toggles two ``exp_clk`` cycles after the edge
+that samples tick 0 (one cycle to register the open, one to send). The core
+synchronizes the toggle in three stages, takes the held fields and toggles its
+acknowledge at once, and the timer synchronizes the acknowledge in three
+stages. The window number is never sent in Gray code, because a time sync can
+make it jump by any amount.
+
+On each accepted open the window control waits the drain time D = 16 core
+cycles, then closes windows one per cycle. A request with resync closes every
+open window, oldest first. Otherwise the oldest window is closed when two are
+open. The new window is then added to the two-entry list of open windows.
+Each close sends ``{W, S, blank, first}`` to the window budget and the ring
+buffer, 17 core cycles after the accept.
+
+Drain time
+~~~~~~~~~~
+
+The last hit that can belong to window N is a late hit tagged N+1, sampled in
+the last tick before window N+2 opens. It is written into the hit FIFO at the
+edge that samples tick 0 of window N+2, two ``exp_clk`` cycles before the
+request toggles. D must cover the rest of its path even without that head
+start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after the request is seen in the core
+     - Core cycles
+   * - Write pointer seen later than the request (two 3-stage synchronizers,
+       one edge each for the clock phase and a metastable first stage)
+     - 2
+   * - FIFO read register
+     - 1
+   * - Lookup, subtraction and assignment stages of the hit pipeline
+     - 3
+   * - Seen bitmap, occupancy and count update in the ring buffer
+     - 1
+   * - Total, against the close 17 cycles after the accept
+     - 7
+
+The last hit of the window has updated its quarter at least 10 core cycles
+before the close, and the occupancy and counts are stable from then until the
+quarter is released.
+
+Time sync rule
+~~~~~~~~~~~~~~
+
+An accepted ``time_sync`` restarts the count at tick 0 of window 0 and makes
+the next window open a resync. It is accepted only on tick 0 and on ticks 12
+to 31, counting from the last window open. The rule keeps every open request
+apart from the previous one by at least 12 ticks (283.5 ns), which covers the
+handshake and the handling in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - 84.0 MHz
+     - 87.5 MHz
+   * - Open registered and request sent (2 ``exp_clk`` cycles)
+     - 47.2 ns
+     - 47.2 ns
+   * - Request synchronizer and accept (at most 5 core cycles)
+     - 59.5 ns
+     - 57.1 ns
+   * - Acknowledge synchronizer (at most 4 ``exp_clk`` cycles)
+     - 94.5 ns
+     - 94.5 ns
+   * - Round trip, next request possible
+     - 201.2 ns (8.5 ticks)
+     - 198.8 ns (8.4 ticks)
+   * - Handling in the core (drain, two closes, open)
+     - 20 cycles
+     - 20 cycles
+   * - Shortest spacing of two accepts (12 ticks less one cycle of jitter)
+     - 22.8 cycles
+     - 23.8 cycles
+
+The acknowledge is back well before the next request, and the core has
+finished one open before it accepts the next. The timer sends one request per
+window open and waits for the acknowledge before the next. A window that
+opens while its predecessor is still unsent (only possible after a reset)
+opens as a resync instead, so that no window is unknown to the core.
+
+
+Hit pipeline and ring buffer
+----------------------------
+
+The hit pipeline takes one hit per core cycle per link without a stall. Each
+link delivers up to 42.33 Mhit/s into a core that runs at 84.0 MHz, so a
+pipeline that took a hit every second cycle (42.0 Mhit/s) would overrun its
+FIFO. The stages are the FIFO read register, a lookup stage (parity, channel
+range, mask bit, the ``CHANNELS``:1 byte multiplexer of the t0 table and the
+offset subtraction), a stage for the t0 subtraction and the check order, and a
+stage that assigns the window, quarter and counter. The ring buffer then does
+a single-cycle read-modify-write on flops of the seen bitmap and the bin
+occupancy, so back-to-back hits on one link see each other's results. The
+order of the checks and the counter that each drop increments are given in
+the hit concentrator interface specification, section Hit acceptance.
+
+Each link's SRAM holds four quarters of 32 bins with two slots each. A stored
+hit is written on port 0 at address ``{quarter[1:0], bin[4:0], slot}`` as the
+word ``{9'b0, channel[6:0], corrected[15:0]}``. Per quarter the ring buffer
+keeps a seen bitmap (``CHANNELS`` bits), the occupancy (32 bins of 2 bits), a
+stored count (7 bits, at most 64) and an overflow flag in flops, and a closed
+flag. A quarter is closed by the close of its window and cleared and opened
+again by the release from the readout, after the readout has issued its last
+read of that window. Blank windows own no quarter and their close changes
+none.
+
+Four quarters are needed because up to three windows are live while one is
+read out. During the drain after window N+2 opens, hits of window N+2 can
+reach the filter before window N closes, so windows N, N+1 and N+2 all take
+hits while window N-1 is still being read. The seen bitmap is kept per
+quarter for the same reason.
+
+The ring buffer logic of each link runs on its own gated clock. The gate is
+enabled by a hit in the pipeline, an SRAM write, a close, a release or a read
+on port 1, and during reset.
+
+
+Window budget
+-------------
+
+At each close the window budget latches SLOTS and the class map for that
+window, so a register write takes effect at the next close and a frame never
+mixes two settings. It then sums the stored counts of the links in each class
+and takes the classes in priority order with the remaining slots R. A class
+whose count fits in R is admitted whole. The first class that does not fit
+while R > 0 is the boundary class, and every class after it, or any class
+that starts with R = 0, is skipped. The outcome that the frame shows is
+defined in the hit concentrator interface specification, section Frame
+contents.
+
+For the boundary class the budget finds the cut bin B from the occupancies of
+the closed quarter. It forms the running sum over bins 0 to 31 of the
+boundary links' occupancies, and B is the first bin at which the sum reaches
+R. The boundary readouts stop after bin B, so at most two surplus entries per
+boundary link are read, all in bin B. The merge counts the boundary hits sent
+and, once R have been sent, excludes the boundary heads from the pick and
+discards their leftovers in parallel with the picks of the admitted links.
+Without the cut bin the leftovers of window N would block window N+1 in the
+prefetch FIFOs.
+
+For example, take 60 slots, link 0 in class 0 with one hit in each of bins 0
+to 19, and links 1 to 7 in class 1 with one hit in every bin. Class 0 (20
+hits) is admitted whole and leaves R = 40 for class 1. The running sum of
+class 1 grows by 7 a bin and reaches 42 at bin 5, so B = 5. The boundary
+links read bins 0 to 5 (42 entries), the merge sends 40 of them and discards
+two, and all 20 hits of link 0 are sent, including those in bins 6 to 19 that
+come after the boundary class has been cut. The frame holds 60 hits.
+
+The result per window is a mode per link (skip, full, or boundary up to bin
+B), R, the number of hits to send, the stored total, and the header and
+trailer fields. The budget delivers it at most 8 core cycles after the close.
+
+
+Readout, merge and framer
+-------------------------
+
+Each link's readout reads the closed windows in close order on SRAM port 1.
+It reads every occupied bin in bin order (up to B for a boundary link),
+skips empty bins by searching the occupancy flops, and reads a bin with two
+hits in two cycles. It issues one read per cycle while it holds a credit. The
+SRAM drives its read data after the falling edge, so the read gets half a
+cycle (5.95 ns at 84.0 MHz, 5.71 ns at 87.5 MHz), and the capture flops stand
+directly at ``dout1`` with no logic in between. The bin sort stage puts the
+two hits of a bin in fine-time order (slot order on equal fine time). One
+transport stage carries the entry about 2.2 mm to the prefetch FIFO at the
+merge. Each entry carries the channel, the corrected time, a last flag and an
+empty flag, and a link with nothing to send for a window sends one empty
+marker.
+
+The readout of window N+1 starts as soon as its budget is known and runs
+behind window N in the same prefetch FIFO, so its entries are already on their
+way when frame N ends.
+
+Credit loop and prefetch FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge returns one credit per pop over a pipelined wire, and the readout
+reads only when it holds a credit. A link that wins every cycle must never
+find its FIFO empty, so the FIFO must hold every entry that the merge can pop
+while a credit travels round the loop. The loop is counted in rising edges
+after the edge p at which the merge pops an entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step of the loop
+   * - p
+     - Pop at the merge, credit flop at the prefetch FIFO
+   * - p + 1
+     - Credit flop at the readout
+   * - p + 2
+     - Read address register
+   * - p + 3
+     - SRAM input latch, read data after the falling edge
+   * - p + 4
+     - Capture flops at ``dout1``
+   * - p + 5
+     - Bin sort register
+   * - p + 6
+     - Transport register
+   * - p + 7
+     - FIFO write, the new entry is a head candidate
+   * - p + 8
+     - Earliest pop of the new entry
+
+The loop is 8 cycles, so a link that wins every cycle pops 8 entries before
+the first refill can be popped. The readout issues slot 0 of a two-hit bin
+only when it holds two credits, so that slot 1 follows in the next cycle and
+the bin sort never waits. That can hold a read back by one cycle, and one
+more entry covers it. The prefetch FIFO therefore has 9 entries (the credit
+loop plus one), fewer than the 12 that were planned before the loop was laid
+out.
+
+Read-to-pin latency
+~~~~~~~~~~~~~~~~~~~
+
+When a link wins the merge, its word must reach the output pins within 8 core
+cycles of the read address register. The chain is counted in rising edges
+after the read address register is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - SRAM input latch
+   * - 2
+     - Capture flops at ``dout1``
+   * - 3
+     - Bin sort
+   * - 4
+     - Transport
+   * - 5
+     - Prefetch FIFO, entry becomes the head
+   * - 6
+     - Merge register (winner picked)
+   * - 7
+     - Framer output register, on the ``out_*`` pins
+
+Every read reaches the transport stage exactly four cycles after its read
+address, so a word is at the pins 7 cycles after its read address. The one
+exception is slot 0 of a two-hit bin whose slot 1 has the earlier fine time.
+The bin sort sends slot 1 first, and slot 0 takes the next transport cycle and
+reaches the pins after 8 cycles, which is the limit. A testbench assertion
+checks the bound on every read.
+
+Merge
+~~~~~
+
+The merge keeps an 8 x 8 precedence matrix of the FIFO heads in flops. The
+order key is (bin, fine time, link), ascending. Any head can change at an
+edge (the winner's refill, or a first entry arriving at an empty FIFO), so
+every pair is compared on the values that will be heads after the edge (the
+kept head, the next FIFO entry or the arriving entry), from registered inputs.
+The winner is the valid head of an unfinished link that precedes every other
+valid unfinished head, and it is popped and refilled in the same cycle. A link
+is finished for the frame when its last entry has been popped. Empty markers
+are popped at once, in parallel across links. The merge waits only while an
+unfinished link has an empty FIFO, and the trailer follows when every link is
+finished. A boundary link counts as finished once R boundary hits are sent,
+so the trailer and CRC word can go out while its leftovers are still being
+discarded.
+
+A frame starts when its budget is known, the previous frame has ended, and
+every link either holds the last entry of the window or has at most one
+credit left. A link then has at least eight entries in its FIFO or on their
+way to it, which keeps up with a pick every cycle, so the frame has no idle
+cycle inside it.
+
+Framer and word formats
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer sends the header, the hit words, the trailer and a CRC-32 word,
+with one 32-bit parallel CRC update per cycle, and runs on a gated clock that
+is enabled while a frame is in progress or pending. The bit layouts are
+defined in the hit concentrator interface specification, section Frame
+format. Their field widths follow from the sizes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Field
+     - Bits
+     - Reason
+   * - Window number
+     - 6
+     - 64 windows in the 16-bit corrected time
+   * - Hits in the frame
+     - 8
+     - at most 63 (SLOTS has 6 bits)
+   * - Hits stored in the window
+     - 10
+     - at most 8 links x 64 slots = 512
+   * - Frame sequence number
+     - 8
+     - counts 256 frames before it wraps, so a lost frame is found
+   * - Link, channel, corrected time
+     - 3, 7, 16
+     - 8 links, channel codes 0 to 127, full corrected time
+   * - Overflow and budget flags
+     - 8 each
+     - one bit per link
+
+A full frame is SLOTS + 3 words.
+
+
+Throughput and latency
+----------------------
+
+A full frame at 60 slots is 63 words in a 63.50-cycle window at 84.0 MHz, and
+at 63 slots it is 66 words in a 66.15-cycle window at 87.5 MHz. Frames must
+therefore run with no idle cycle inside a frame and at most one idle cycle
+between frames. The spare is 0.5 cycle a window at 84.0 MHz and 0.15 cycle at
+87.5 MHz. A frame that has to wait for its predecessor finds its reads
+already issued and follows at once.
+
+Window N closes as window N+2 opens, and its quarter is written again when
+window N+4 opens, two windows later. The close latency, the budget and frame
+N must therefore fit in two windows (127 core cycles at 84.0 MHz, 132 at 87.5
+MHz). The close latency counts from the edge of ``exp_clk`` that samples tick
+0 of window N+2. The worst case is a full frame whose prefetch FIFOs start
+empty, so that the header waits for eight reads per link. A frame that
+follows its predecessor finds its reads already issued behind the previous
+window and starts earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Core cycles
+     - 84.0 MHz
+     - 87.5 MHz
+   * - Open registered and request sent (2 ``exp_clk`` cycles)
+     - 3.97
+     - 4.13
+   * - Request synchronizer and accept
+     - 5
+     - 5
+   * - Drain D and close
+     - 17
+     - 17
+   * - Close latency
+     - 26
+     - 27
+   * - Budget
+     - 8
+     - 8
+   * - Readout start, 8 reads and the header register
+     - 12
+     - 12
+   * - Frame (SLOTS + 3 words)
+     - 63
+     - 66
+   * - Total
+     - 109
+     - 113
+   * - Two windows
+     - 127
+     - 132
+   * - Margin
+     - 18
+     - 19
+
+The last read of window N precedes its last hit word, so the quarter is
+released before the end of frame N and well before the first hit of window
+N+4 reaches it. The throughput is measured by the testbench's workload run,
+which loads every link beyond the slot count and reports the smallest number
+of hits in any frame after warm-up (``FIGURE frame_hits``).
+
+
+Resync and blank windows
+------------------------
+
+A resync is an accepted time sync, the release of the ``exp_clk`` reset, or
+the end of a ``core_clk`` reset as seen on the exp side. The window that
+opens with it and the next three windows are blank. Blank windows store no
+hit (their hits are counted as closed-window drops), own no quarter and give
+frames with no hit words. The window that opens with the resync has
+``prev_ok`` = 0, and so does the first window after the blank windows.
+
+A resync costs the output one extra frame. At the resync the core closes
+every open window at once, so windows W-1 and W close together instead of one
+window apart, and window W may have been as short as 12 ticks. The frames
+still owed at that moment must all be read before any quarter is written
+again, and the first window that owns a quarter opens four windows after the
+resync. The worst case is a time sync on tick 12 of window W, when the frame
+of W-2 has not started yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Core cycles from the resync
+     - 84.0 MHz
+     - 87.5 MHz
+   * - Latest start of frame W-2 (close latency, budget and readout start
+       after window W opened, less the 12 ticks of window W)
+     - 23
+     - 23
+   * - Frames W-2, W-1 and W, with up to two idle cycles
+     - 191
+     - 200
+   * - Backlog read out by
+     - 214
+     - 223
+   * - Three windows
+     - 190.5
+     - 198.4
+   * - Four windows
+     - 254.0
+     - 264.6
+   * - Margin with four blank windows
+     - 40
+     - 41
+
+Three blank windows are not enough at either clock. Four are, even after an
+``exp_clk`` reset, when the sequence S restarts at 0 and the first window
+that owns a quarter may take the quarter of window W. A resync during the
+blank windows restarts the count of four, and the windows that it closes are
+blank, so the backlog is smaller.
+
+The four blank windows also end the case in which a time sync early in a
+window found all four quarters in use (two windows closing, one being read,
+one to be cleared). The flag ``prev_ok`` ends the case in which the first
+window after a resync took late hits for a window W-1 that had never been
+opened.
+
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a 2-stage ``reset_sync`` on its own clock. Each side of a crossing
+also sees the partner's reset through a plain synchronizer on its own clock,
+which both asserts and releases on that clock, so that no register of the
+partner is cleared in mid-edge. In ``scan_mode`` every reset synchronizer is
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - View
+     - Clock
+     - Stages
+     - Used for
+   * - ``core_rst_n`` in the core
+     - ``core_clk``
+     - 2
+     - own reset
+   * - ``exp_rst_n`` on the exp side
+     - ``exp_clk``
+     - 2
+     - own reset
+   * - ``fabric_rst_n`` on the fabric side
+     - ``fabric_clk``
+     - 2
+     - own reset
+   * - ``core_rst_n`` seen on the exp side
+     - ``exp_clk``
+     - 2
+     - FIFO writes held, blank windows
+   * - ``core_rst_n`` seen on the fabric side
+     - ``fabric_clk``
+     - 3
+     - ERROR responses
+   * - ``exp_rst_n`` seen in the core
+     - ``core_clk``
+     - 2
+     - FIFO flush, acknowledge follows
+   * - ``fabric_rst_n`` seen in the core
+     - ``core_clk``
+     - 2
+     - acknowledge follows, no execution
+
+Request toggles, held fields and the FIFO write pointer cross in three stages,
+one more than the partner reset views in the core and on the exp side, so a
+partner's reset is always seen no later than the request change that the
+reset causes. During either reset the core's acknowledges follow the
+synchronized requests without executing them, so no request is replayed and
+the toggles stay in step. On the fabric side the view of the core reset has
+three stages, as many as the acknowledge synchronizer. This is safe because
+the acknowledge carries whether the core executed the access, and an access
+that the core dropped in its reset ends with ERROR. The FIFO read pointer follows the synchronized write pointer
+during either reset, which empties the FIFO. Request toggles and the held
+address and data are not cleared by a partner's reset, so a transfer in
+flight completes whole or not at all. The behaviour that you see at the ports
+is given in the hit concentrator interface specification, section Resets.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until every request, pointer and handshake that it has to
+absorb has passed its synchronizer while the reset is still seen. A
+synchronizer of n stages passes a change within n + 1 cycles of its clock
+(one for the phase, one for a metastable first stage), and a 2-stage reset
+synchronizer holds its output at least one cycle after the pin is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 22 18
+
+   * - Reset
+     - Longest chain
+     - Steps
+     - Time
+   * - ``core_rst_n``
+     - A register access sent by the fabric side at the last edge before it
+       sees the reset passes the core's request synchronizer and is dropped.
+     - 4 ``fabric_clk``, 4 ``core_clk``
+     - 127.6 ns
+   * - ``fabric_rst_n``
+     - The cleared request toggle passes the core's synchronizer and the
+       three stages behind it, and the acknowledge that follows it returns,
+       before the slave takes its first access two cycles after the release.
+     - 4 + 3 ``core_clk``, 4 - 2 ``fabric_clk``
+     - 123.3 ns
+   * - ``core_rst_n``
+     - The last hit written before the exp side sees the reset passes the
+       write pointer synchronizer and is flushed.
+     - 3 ``exp_clk``, 4 ``core_clk``
+     - 118.5 ns
+   * - ``exp_rst_n``
+     - The cleared write pointer and request toggle pass the core's
+       synchronizers while the core still sees the reset.
+     - 4 ``core_clk``
+     - 47.6 ns
+
+The core reset needs the most, 127.6 ns (5.4 ``exp_clk`` cycles). Every reset
+must therefore be held for at least 8 ``exp_clk`` cycles (189.0 ns) with all
+three clocks running. One length serves all three resets and leaves 61 ns of
+margin on the longest chain. After the ``exp_clk`` reset the window
+acknowledge may return a little after the first window opens, which only
+delays the first request.
+
+
+Clocks, modes and crossings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 18 34
+
+   * - Clock
+     - Period
+     - Frequency
+     - Setup uncertainty
+     - Logic
+   * - ``core_clk``
+     - 11.904 ns (11.428 ns in stepping B)
+     - 84.0 MHz (87.5 MHz)
+     - 0.35 ns
+     - hit pipelines, ring buffers, budget, readout, merge, framer, register
+       file
+   * - ``exp_clk``
+     - 23.623 ns
+     - 42.33 MHz
+     - 0.6 ns
+     - link capture, window timer, FIFO write side
+   * - ``fabric_clk``
+     - 20.0 ns
+     - 50 MHz
+     - 0.6 ns
+     - AHB-Lite slave
+
+The three clocks are mutually asynchronous. Hold uncertainty is 50 ps on
+every clock. The slow corner is ss_100C_1v60 with 5% OCV, and the fast corner
+ff_n40C_1v95 is added for hold. The SRAM has a typical view only, so its
+delays are derated by 10% and every figure that rests on it is an estimate.
+
+In the ``func`` mode ``scan_mode`` and ``scan_enable`` are 0. In the ``shift``
+mode both are 1 and every clock runs at 50 ns (20 MHz). ``scan_mode`` bypasses
+the reset synchronizers and opens every clock gate through its test enable.
+Full scan uses eight chains: ``scan_in[5:0]`` to ``scan_out[5:0]`` on
+``core_clk``, chain 6 on ``exp_clk`` and chain 7 on ``fabric_clk``, so that no
+chain crosses a clock. The chains are stitched by location after global
+placement, and no chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Crossing
+     - Direction
+     - Construction
+   * - Hit FIFO, one per link
+     - exp to core
+     - Storage written on ``exp_clk`` and read on ``core_clk``. Gray
+       pointers, each synchronized in 3 stages. Depth 8.
+   * - Window open
+     - exp to core
+     - Request toggle and held ``{W, S, blank, resync}``, acknowledge toggle
+       back, 3 stages each way
+   * - Register access
+     - fabric to core
+     - Request toggle and held ``{write, address, wdata}``, acknowledge
+       toggle with held read data and status back, 3 stages each way
+   * - Partner resets
+     - all
+     - Plain synchronizers, stages as in section Resets
+
+The FIFO depth of 8 follows from its pointer round trip. A write becomes
+readable after at most 4 core cycles (47.6 ns), the read takes one core cycle
+(11.9 ns), and the freed entry is seen by the writer after at most 4
+``exp_clk`` cycles (94.5 ns). The round trip of 154 ns is 6.5 writes at one
+hit per tick, so at most 7 entries are ever in use.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+10 ns with ``set_false_path -hold``. The bound is below the shortest launching
+period (11.428 ns in stepping B), so the bits of a Gray pointer arrive within
+one source cycle of each other and a sampled pointer is either the old or the
+new value. Held fields are launched no later than their toggle, which takes at
+least two destination cycles to pass its synchronizer, so they are stable when
+used.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``) sit on each
+link's ring-buffer logic, which also clocks its SRAM, and on the framer. The
+test enable of each is ``scan_mode``.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Path
+     - Budget
+     - Left for the block
+   * - Hit pins and ``time_sync`` to the capture flops
+     - input delay 10.6 ns
+     - 12.4 ns of 23.623 ns after uncertainty
+   * - ``out_*`` from the output flops
+     - output delay 40% of the period (4.76 ns, 4.57 ns in stepping B)
+     - 6.79 ns (6.51 ns)
+   * - AHB-Lite inputs and outputs
+     - 10.0 ns each way
+     - 9.4 ns of 20.0 ns
+   * - Crossings and reset pins
+     - 10.0 ns max delay
+     -
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs carry 20 fF.
+Every output is driven straight from a flop. The SRAM read path has half a
+cycle. The SRAM address and mask pins carry a 0.04 ns transition limit in the
+macro's view that no cell meets at the slow corner. The flow uses a run-time
+copy of the view without it, the constraints set a maximum transition on
+those pins instead, and strong drivers are placed beside them. Logic paths
+are pipelined for 11.43 ns, so that stepping B needs only a few repairs.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle of aspect 1.5:1, wider than high, sized for 48%
+utilization counted as the sign-off check counts it, which is the area of
+the standard cells, tap cells and SRAMs over the core area. The taps
+(``sky130_fd_sc_hd__tapvpwrvgnd_1``, 0.46 um wide) stand in a checkerboard
+every 14 um, so they take a share t = 0.46 / 28 = 1.64% of every row outside
+the SRAMs and their halos. With
+cell area A\ :sub:`cell`, SRAM area A\ :sub:`sram` and SRAM area with halos
+A\ :sub:`halo`, the core area is
+
+.. math::
+
+   A_{core} = \frac{A_{cell} + A_{sram} - t \, A_{halo}}{0.48 - t}
+
+Each SRAM is 479.78 x 397.5 um, so the eight take 1.526 mm\ :sup:`2`. The
+flops alone at ``CHANNELS`` = 64 come to about 14,300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Flops
+     - Per link
+     - Block
+   * - t0 table (8 bits a channel)
+     - 512
+     - 4,096
+   * - Seen bitmaps (4 quarters)
+     - 256
+     - 2,048
+   * - Occupancy (4 quarters x 32 bins x 2 bits)
+     - 256
+     - 2,048
+   * - Prefetch FIFO (9 entries of 25 bits)
+     - 225
+     - 1,800
+   * - Hit FIFO (8 entries of 34 bits)
+     - 272
+     - 2,176
+   * - Event counters (10 of 16 bits)
+     - 160
+     - 1,280
+   * - Mask, offset, stored counts and flags
+     - 112
+     - 896
+   * - Total
+     -
+     - 14,344
+
+With the pipelines, merge, framer and AHB slave the plan counts about 16,000
+flops and 22,000 other cells, or about 0.7 mm\ :sup:`2`, which gives a core of
+about 2.67 x 1.78 mm. The outline script computes the outline from the
+synthesized netlist with this formula and keeps whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cell area A\ :sub:`cell`
+     - to be filled from the first synthesis
+   * - Core and die size
+     - to be filled from the first synthesis
+   * - Utilization with taps
+     - to be filled from the first synthesis
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - North row
+     - SRAMs of links 0 to 3, west to east, orientation FS, so that port 1
+       (``dout1``) faces south
+   * - South row
+     - SRAMs of links 4 to 7, orientation N, so that ``dout1`` faces north
+   * - North channel
+     - Hit pipelines, filters, occupancy, t0 tables and readout addresses of
+       links 0 to 3, each over its SRAM, with the AHB slave and window timer
+       at mid width
+   * - South channel
+     - The same for links 4 to 7, each over its pins
+   * - West strip
+     - Capture flops of links 0 to 3 by their pins
+   * - Middle channel
+     - SRAM read capture at each ``dout1`` edge, transport east, prefetch
+       FIFOs, budget and merge at the east end
+   * - East strip
+     - Framer, CRC and output registers by the ``out_*`` pins
+
+Each SRAM's write data faces its outer channel and its read data faces the
+middle channel, so the eight read streams run east between the two rows and
+converge at the merge. The transport from the SRAM of link 0 to the merge is
+about 2.2 mm, which one repeated stage covers within a cycle.
+
+The port 1 address pins of the SRAM lie in three groups. In orientation N,
+``addr1[7:4]`` is at the bottom east corner, ``addr1[3:1]`` low on the east
+edge, and ``addr1[0]`` with ``clk1`` on the top, and ``csb1`` high on the east
+edge. Orientation FS mirrors this top to bottom. The readout keeps a copy of
+its read address register by each group, all loaded from the same next-address
+logic. Port 0 has ``addr0[7:1]``, ``csb0`` and ``web0`` on the west edge. The
+gaps between SRAMs are at least 60 um wide because they carry these side pins.
+Four SRAMs and three gaps take 2.10 mm of the core width, which leaves the
+west and east strips about 0.57 mm together at the estimated outline.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Edge
+   * - ``hit0`` to ``hit3``
+     - west, upper half, by the capture flops
+   * - ``hit4`` to ``hit7``
+     - south, each under its SRAM
+   * - ``out_data``, ``out_valid``, ``out_start``, ``out_end``
+     - east, mid height, facing the serializer
+   * - AHB-Lite, ``time_sync``
+     - north
+   * - Clocks, resets, scan ports
+     - north
+
+Power grid
+~~~~~~~~~~
+
+Signals are routed on met1 to met4. The standard-cell rails on met1 join
+straps on met4 (vertical) and met5 (horizontal), and met5 crosses the SRAMs.
+Each SRAM has its own ring, with vertical sides on met4 and horizontal sides
+on met5, which joins its ``vccd1`` and ``vssd1`` pins to the core grid. The
+SRAM's met3 side pins pass under the met4 sides of the ring and its met4 top
+and bottom pins under the met5 sides. The grid is fed at block pins along the
+die edges, where the pad ring's core supply meets it. The static IR drop must
+stay within 2% on each rail (32 mV at 1.60 V), with each SRAM taken at 5 mW
+(3.1 mA) with both ports active.
+
+
+Stepping B
+----------
+
+Stepping B raises ``core_clk`` from 84.0 MHz to 87.5 MHz (11.428 ns) for the
+3.50 Gb/s line rate, with identical function and window timing. It starts
+from the routed base database and is reached in timing ECO rounds of cell
+resizing, buffer insertion and cell moves, which together touch at most 3% of
+the base instances. Function, floorplan, macros, pins, power grid and clock
+tree are frozen. The output delay becomes 4.57 ns, and every other target
+stays as in the base.
+
+Software writes SLOTS = 63 for stepping B (the reset value stays 60). A full
+frame is then 66 words in a 66.15-cycle window, and the margins above hold at
+87.5 MHz as their tables show. The paths that set the stepping B clock are the
+merge pick and refill, the transport from the SRAMs to the merge and the SRAM
+capture. The base keeps placement room beside them, so that the ECO can work
+there. The stepping B sign-off configuration uses the same limits with the
+new period, a frozen table and its own goal of 63 hits a frame.
