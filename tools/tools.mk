@@ -1,0 +1,30 @@
+# Tool invocations
+#
+# Included by the Makefile. Every step that runs a design tool goes through
+# one of the variables below.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+VIEWER := openroad
+
+THREADS := 8
+
+# Synthesis: netlist from RTL_FILES into SYNTH_NETLIST
+synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	SRAM_LIB=$(SRAM_LIB) NETLIST=$(SYNTH_NETLIST).tmp NETLIST_STAT=$(SYNTH_STAT) \
+	$(SYNTH) tools/synth.tcl
+
+# Layout flow: the stock flow's steps, run by the place and route tool on the
+# synthesized netlist
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ORFS_HOME) \
+	OPENROAD_EXE=$(shell command -v $(PNR)) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+	NUM_CORES=$(THREADS)
+
+# Scripts in the place and route tool, and pictures in the viewer
+pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_init -no_splash -exit
