@@ -1,0 +1,253 @@
+# Floorplan and scan targets
+#
+# Reads CHECK_DEF with the kit's and the SRAM's LEF. CHECK_STAGE is
+# floorplan (utilization, outline, SRAM rows, keep-outs) or placed (the same
+# less utilization, plus pin sides and scan chains). Exits 1 on any miss.
+
+set stage $::env(CHECK_STAGE)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set target_utilization 48.0
+set utilization_tolerance 0.5
+set least_gap 60.0
+set grid_pitch 6.9
+set grid_offset 0.8
+set grid_tolerance 0.05
+set chain_clocks {core_clk 6 exp_clk 1 fabric_clk 1}
+set first_stage_patterns {*u_sync*.stage1* *u_reset_*.stage?0?*}
+
+set failures 0
+proc check {ok text} {
+    global failures
+    if {$ok} {
+        puts "check_floorplan: pass  $text"
+    } else {
+        puts "check_floorplan: FAIL  $text"
+        incr failures
+    }
+}
+
+# Design
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $::env(SRAM_LEF)
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check_floorplan: $stage checks of $::env(CHECK_DEF)"
+
+# Outline
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+puts [format "check_floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+check [expr {abs($die_width / $die_height - 1.5) < 0.002}] [format "die aspect %.4f (1.5 wide)" [expr {$die_width / $die_height}]]
+
+# Utilization with taps and SRAMs
+if {$stage eq "floorplan"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+    check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "utilization %.2f %% with taps and SRAMs (%.1f %% planned)" $utilization $target_utilization]
+}
+
+# Supply grid, while only taps and SRAMs stand on it
+if {$stage eq "floorplan"} {
+    foreach net_name {VDD VSS} {
+        set failed [catch {check_power_grid -net $net_name} message]
+        check [expr {!$failed}] "$net_name grid in one piece, reaching every tap, SRAM and ring[expr {$failed ? " ($message)" : ""}]"
+    }
+}
+
+# SRAM rows
+set srams [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {g_link\\?\[(\d+)\\?\]} [$inst getName] -> link]} {
+        dict set srams $link $inst
+    }
+}
+check [expr {[dict size $srams] == 8}] "[dict size $srams] SRAMs found by link"
+if {[dict size $srams] == 8} {
+    foreach {row orientation links} {north MX {0 1 2 3} south R0 {4 5 6 7}} {
+        set bottoms {}
+        set previous ""
+        foreach link $links {
+            set inst [dict get $srams $link]
+            set box [$inst getBBox]
+            check [expr {[$inst getOrient] eq $orientation}] "link $link SRAM in $orientation ([$inst getOrient])"
+            set top [expr {[$box yMax] / $dbu}]
+            set offset [expr {fmod($top - $grid_offset, $grid_pitch)}]
+            check [expr {min($offset, $grid_pitch - $offset) <= $grid_tolerance}] \
+                [format "link %d SRAM top edge %.2f um is %.1f um above a multiple of %.1f um" $link $top $grid_offset $grid_pitch]
+            lappend bottoms [$box yMin]
+            if {$previous ne ""} {
+                set gap [expr {([$box xMin] - [$previous xMax]) / $dbu}]
+                check [expr {$gap >= $least_gap}] [format "gap of %.1f um west of link %d" $gap $link]
+            }
+            set previous $box
+        }
+        check [expr {[llength [lsort -unique $bottoms]] == 1}] "$row row SRAMs aligned"
+    }
+    check [expr {[[[dict get $srams 0] getBBox] yMin] > [[[dict get $srams 4] getBBox] yMax]}] "links 0 to 3 north of links 4 to 7"
+}
+
+# Keep-outs: no row and no placed cell within 10 um of an SRAM
+set keep_out [expr {round(10.0 * $dbu)}]
+foreach inst [dict values $srams] {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $keep_out + 1}]
+    set y1 [expr {[$box yMin] - $keep_out + 1}]
+    set x2 [expr {[$box xMax] + $keep_out - 1}]
+    set y2 [expr {[$box yMax] + $keep_out - 1}]
+    set intruders 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} { incr intruders }
+    }
+    check [expr {$intruders == 0}] "no row within the keep-out of [$inst getName] ($intruders)"
+}
+
+# Pin sides
+proc side {bterm} {
+    upvar die die
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [$bpin getPlacementStatus] ni {PLACED FIRM FIXED LOCKED COVER}} { return none }
+    set box [$bpin getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+if {$stage eq "placed"} {
+    set misplaced {}
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach bterm [$block getBTerms] {
+        set name [string map {\\ ""} [$bterm getName]]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set where [side $bterm]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[regexp {^hit([0-7])_} $name -> link]} {
+            if {$link < 4} {
+                set ok [expr {$where eq "west" && [$box yMin] >= $middle}]
+            } else {
+                set sram [[dict get $srams $link] getBBox]
+                set ok [expr {$where eq "south" && [$box xMin] >= [$sram xMin] && [$box xMax] <= [$sram xMax]}]
+            }
+        } elseif {[string match out_* $name]} {
+            set ok [expr {$where eq "east" && abs([$box yMin] - $middle) <= 0.15 * [$die dy]}]
+        } else {
+            set ok [expr {$where eq "north"}]
+        }
+        if {!$ok} { lappend misplaced "$name ($where)" }
+    }
+    check [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}])"
+}
+
+# Scan chains: scan_in to scan_out through scan data pins
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} { set next [$input getNet] }
+            }
+        }
+        if {$next eq "NULL"} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+proc is_first_stage {name} {
+    global first_stage_patterns
+    set name [string map {\\ ""} $name]
+    foreach pattern $first_stage_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# Next flop of a chain, or its end, through buffers and inverters that
+# repair added
+proc next_link {net chain} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set following {}
+        foreach net $frontier {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list end ""] }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+                set cell [[$inst getMaster] getName]
+                if {[string match *buf* $cell]} {
+                    lappend following [[$inst findITerm X] getNet]
+                } elseif {[string match *inv* $cell]} {
+                    lappend following [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $following
+    }
+    return [list none ""]
+}
+
+if {$stage eq "placed"} {
+    set found [dict create]
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        set clocks {}
+        set ended 0
+        while {$net ne "NULL" && [llength $flops] < 100000} {
+            lassign [next_link $net $chain] kind inst
+            if {$kind eq "end"} {
+                set ended 1
+                break
+            }
+            if {$kind eq "none"} break
+            lappend flops $inst
+            lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+            set net [[$inst findITerm Q] getNet]
+        }
+        set clocks [lsort -unique $clocks]
+        set ok [expr {$ended && [llength $flops] > 0 && [llength $clocks] == 1}]
+        check $ok "chain $chain: [llength $flops] flops on [join $clocks {, }][expr {$ended ? "" : ", broken"}]"
+        if {$ok} {
+            dict incr found [lindex $clocks 0]
+            check [expr {![is_first_stage [[lindex $flops end] getName]]}] "chain $chain ends away from a synchronizer first stage"
+        }
+    }
+    dict for {clock count} $chain_clocks {
+        set have [expr {[dict exists $found $clock] ? [dict get $found $clock] : 0}]
+        check [expr {$have == $count}] "$have chains on $clock ($count planned)"
+    }
+}
+
+# Routing layers in the flow's settings
+set settings [open $::env(FLOW_CONFIG) r]
+set text [read $settings]
+close $settings
+check [regexp -line {^export MIN_ROUTING_LAYER = met1$} $text] "signals routed from met1"
+check [regexp -line {^export MAX_ROUTING_LAYER = met4$} $text] "signals routed up to met4"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

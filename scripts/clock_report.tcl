@@ -1,0 +1,43 @@
+# Clock tree figures at the typical corner
+
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty $::env(SRAM_LIB)
+read_db $::env(DATABASE)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean {values} {
+    expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+# Slew and arrival at the clock pins of flops and SRAMs, by clock
+foreach clock {core_clk exp_clk fabric_clk} {
+    set slews {}
+    set arrivals {}
+    set sram_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock"] {
+        set slew [get_property $pin slew_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        set name [get_full_name $pin]
+        if {[string match *u_macro/clk* $name]} {
+            lappend sram_pins [list $name $arrival $slew]
+        } else {
+            lappend slews [list $slew $name]
+            lappend arrivals [list $arrival $name]
+        }
+    }
+    set slews [lsort -real -index 0 $slews]
+    set arrivals [lsort -real -index 0 $arrivals]
+    set centre [mean [lmap item $arrivals {lindex $item 0}]]
+    puts [format "clock_report: %s %d flops, slew up to %.0f ps (%s)" \
+        $clock [llength $slews] [expr {1000 * [lindex $slews end 0]}] [lindex $slews end 1]]
+    puts [format "clock_report: %s arrival %.3f to %.3f ns, mean %.3f (latest %s)" \
+        $clock [lindex $arrivals 0 0] [lindex $arrivals end 0] $centre [lindex $arrivals end 1]]
+    foreach item $sram_pins {
+        lassign $item name arrival slew
+        puts [format "clock_report:   %s %+.0f ps from the mean, slew %.0f ps" $name [expr {1000 * ($arrival - $centre)}] [expr {1000 * $slew}]]
+    }
+}

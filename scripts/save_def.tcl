@@ -1,0 +1,5 @@
+# Write a database as DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)
+puts "save_def: wrote $::env(DEF)"
