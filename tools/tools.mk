@@ -28,3 +28,5 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Scripts in the place and route tool, and pictures in the viewer
 pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_init -no_splash -exit
+
+include tools/equiv.mk
