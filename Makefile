@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest ir early picture picture-grid clean-flow
+.PHONY: views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow
 
 # SRAM run-time views
 views:
@@ -118,6 +118,14 @@ ci-flow: global-place
 check-selftest: global-place
 	DATABASE=$(RESULTS)/3_3_place_gp.odb SRAM_LIB=$(CURDIR)/$(SRAM_LIB) SELFTEST_DIR=$(BUILD)/selftest \
 		PNR_RUN="$(pnr_run)" tclsh scripts/check_selftest.tcl
+
+# Equivalence of the globally placed netlist with the RTL, in functional mode
+equiv: global-place
+	$(call equiv_run,$(RESULTS)/3_3_place_gp.odb,$(BUILD)/equiv)
+
+# Each edited netlist under tests/cases/equiv must fail the equivalence check
+equiv-selftest: global-place
+	$(call equiv_selftest_run,$(RESULTS)/3_3_place_gp.odb,$(BUILD)/equiv,tests/cases/equiv)
 
 # Static drop on the supply grid of the placed design
 ir: place

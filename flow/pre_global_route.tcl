@@ -1,5 +1,6 @@
 # Before global routing
 
+# Keep tie cells apart from their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Leave the lower layers room for pin access, which shortens detailed routing

@@ -20,7 +20,7 @@ set space [expr {round($clearance * $dbu)}]
 set reach_x [expr {round($halo_x * $dbu)}]
 set reach_y [expr {round($halo_y * $dbu)}]
 
-# Supply shapes by net and layer
+# Gather the supply shapes by net and layer
 set shapes [dict create]
 foreach net_name {VDD VSS} {
     foreach layer {met4 met5} {
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 941 "[$inst getName] has [dict size $sides] of its 8 ring sides"
     }
 
-    # Ring extent, and the span between its sides that a join may cross
+    # Bound the ring, and the span between its sides that a join may cross
     set ring_x1 [expr {min([lindex [dict get $sides VDD,west] 0], [lindex [dict get $sides VSS,west] 0])}]
     set ring_x2 [expr {max([lindex [dict get $sides VDD,east] 2], [lindex [dict get $sides VSS,east] 2])}]
     set ring_y1 [expr {min([lindex [dict get $sides VDD,south] 1], [lindex [dict get $sides VSS,south] 1])}]
@@ -117,7 +117,7 @@ foreach inst [$block getInsts] {
 }
 puts "ring_joins: $joins straps carried into the SRAM rings"
 
-# Vias on the crossings, from the wires as they stand
+# Add vias on the crossings, from the wires as they stand
 pdngen -reset
 define_pdn_grid -existing
 add_pdn_connect -layers {met4 met5}

@@ -1,16 +1,11 @@
 # Flow check self-test
-#
-# Usage: tclsh scripts/check_selftest.tcl
-# Each case under tests/cases spoils one input of scripts/check_flow.tcl, in
-# a copy of the constraints (patch) or of the placed database (edit), and
-# passes only where the check fails, each of the case's expect patterns
-# matches one of the failures that it prints, and none is left unmatched.
 
 set root [pwd]
 set database [file normalize $::env(DATABASE)]
 set work [file normalize $::env(SELFTEST_DIR)]
 set pnr_run $::env(PNR_RUN)
 
+# Replace text in the case's copy of a file
 proc patch {path old new} {
     global case_dir
     set file [file join $case_dir $path]
@@ -25,6 +20,7 @@ proc patch {path old new} {
     close $channel
 }
 
+# Keep the case's edit of the placed database
 proc edit {script} {
     global edit_script
     set edit_script $script
@@ -78,7 +74,9 @@ foreach case_file [lsort [glob -directory tests/cases *.tcl]] {
         }
     }
 
-    # Run the flow check on the spoiled copy
+    # Run the flow check on the spoiled copy. A case passes only where the
+    # check fails, each expect pattern matches a failure that it prints, and
+    # no failure is left unmatched, so that no other fault hides behind it.
     lassign [run_pnr $case_dir [file join $root scripts/check_flow.tcl] [list DATABASE=$case_database]] code output
     set failures [regexp -all -inline -line {^check_flow: FAIL .*$} $output]
     set stray [lsearch -all -inline -not -regexp $failures [join $expect |]]

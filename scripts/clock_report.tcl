@@ -13,7 +13,7 @@ proc mean {values} {
     expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
 }
 
-# Slew and arrival at the clock pins of flops and SRAMs, by clock
+# Report slew and arrival at the clock pins of flops and SRAMs, by clock
 foreach clock {core_clk exp_clk fabric_clk} {
     set slews {}
     set arrivals {}
