@@ -50,9 +50,9 @@ proc write_netlist {folder edit} {
     }
 }
 
-# Write the job and run the checker, and return its exit code
+# Write the job and run the checker, and return its exit code and verdict
 proc check {folder} {
-    global root threads
+    global root threads verdict
     set job [string map [list \
         @TOP@ $::env(TOP) \
         @CELL_LIB@ $::env(CELL_LIB) \
@@ -68,6 +68,7 @@ proc check {folder} {
     set code [run checker.log $::env(EQUIV) --config job.yaml]
     cd $root
 
+    set verdict ""
     set log [read_file $folder/checker.log]
     if {[regexp {Verdict: ([^\n]*)} $log -> verdict]} {
         puts "equiv: $verdict"
@@ -126,8 +127,16 @@ switch -- $action {
                 if {[string match "equiv_edit:*" $line]} { puts $line }
             }
             set code [check $folder]
+
+            # Accept a difference that the checker can only name
+            # A register that the RTL keeps and nothing reads has no partner
+            # in the netlist, and then a difference behind registers ends
+            # with no answer (exit 2) that names the differing point.
             if {$code == 1} {
                 puts "equiv_selftest: pass  $name is not equivalent"
+                incr passed
+            } elseif {$code == 2 && [regexp {unmatched-registers (\S+) differs} $verdict -> point]} {
+                puts "equiv_selftest: pass  $name differs at $point"
                 incr passed
             } else {
                 puts "equiv_selftest: FAIL  $name gave exit $code, not 1"
