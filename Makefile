@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow
+.PHONY: ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow
 
 # SRAM run-time views
 views:
@@ -147,3 +147,8 @@ picture-grid: floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Checks of every landing: sign-off function checks, the flow through
+# placement with its checks, equivalence and the early sign-off
+ci:
+	scripts/ci.sh
