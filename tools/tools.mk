@@ -30,3 +30,4 @@ pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_init -no_splash -exit
 
 include tools/equiv.mk
+include tools/dft.mk
