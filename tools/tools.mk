@@ -12,7 +12,7 @@ VIEWER := openroad
 THREADS := 8
 
 # Synthesis: netlist from RTL_FILES into SYNTH_NETLIST
-synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc CORE_PERIOD=$(SYNTH_CORE_PERIOD) \
 	SRAM_LIB=$(SRAM_LIB) NETLIST=$(SYNTH_NETLIST).tmp NETLIST_STAT=$(SYNTH_STAT) \
 	$(SYNTH) tools/synth.tcl
 
