@@ -44,7 +44,6 @@ module merge
   logic                          active;
   logic [LINKS-1:0]              finished;
   logic                          excluded;
-  logic [5:0]                    boundary_left;
   logic [LINKS-1:0][6:0]         sent;
 
   logic [LINKS-1:0]              candidate;
@@ -162,7 +161,7 @@ module merge
 
   assign boundary_take = |(take & frame.boundary);
   assign active_next = frame_start || (active && !frame_end);
-  assign excluded_next = !frame_start && (excluded || (boundary_take && boundary_left == 6'd1));
+  assign excluded_next = !frame_start && (excluded || (boundary_take && frame.remaining == 6'd1));
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -223,17 +222,12 @@ module merge
     end
   end
 
+  // Load the frame and count its boundary hits down
   always_ff @(posedge clock) begin
     if (frame_start) begin
       frame <= queue[queue_read];
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (frame_start) begin
-      boundary_left <= queue[queue_read].remaining;
     end else if (boundary_take) begin
-      boundary_left <= boundary_left - 6'd1;
+      frame.remaining <= frame.remaining - 6'd1;
     end
   end
 
