@@ -34,6 +34,7 @@ package hit_concentrator_model;
 
   // A counter read or clear this close behind a hit's sample may or may not see it
   localparam int COUNT_SETTLE_CYCLES = 16;
+  localparam int RECENT_COUNTS = 64;
 
   localparam logic [31:0] ID_VALUE = 32'h484D4301;
 
@@ -399,6 +400,9 @@ package hit_concentrator_model;
     int count_low[LINKS][COUNTERS];
     int count_high[LINKS][COUNTERS];
     int last_count_cycle[LINKS];
+    int recent_cycle[LINKS][COUNTERS][RECENT_COUNTS];
+    int recent_next[LINKS][COUNTERS];
+    int counting_cycle;
     int last_budget_cycle[LINKS];
 
     // Window timer on the exp side
@@ -447,6 +451,9 @@ package hit_concentrator_model;
         for (int counter = 0; counter < COUNTERS; counter++) begin
           count_low[link][counter] = 0;
           count_high[link][counter] = 0;
+          recent_next[link][counter] = 0;
+          for (int index = 0; index < RECENT_COUNTS; index++)
+            recent_cycle[link][counter][index] = -1000000;
         end
       end
       tick = 0;
@@ -831,6 +838,10 @@ package hit_concentrator_model;
     endfunction
 
     function void count(input int link, input int counter, input bit maybe, input int amount = 1);
+      if (counter != COUNT_BUDGET) begin
+        recent_cycle[link][counter][recent_next[link][counter]] = counting_cycle;
+        recent_next[link][counter] = (recent_next[link][counter] + 1) % RECENT_COUNTS;
+      end
       count_high[link][counter] = count_high[link][counter] + amount;
       if (count_high[link][counter] > 65535)
         count_high[link][counter] = 65535;
@@ -894,6 +905,7 @@ package hit_concentrator_model;
       stored_hit_t entry;
       link = hit.link;
       channel = int'(hit.data[22:16]);
+      counting_cycle = hit.cycle;
 
       // Hits lost at a reset, counted as closed at most
       if (hit.lost) begin
@@ -1112,15 +1124,21 @@ package hit_concentrator_model;
                  slots_old, class_old, boundary_class, cut_bin);
     endfunction
 
+    // Keep the increments that the clear may precede, since the access acts in one core cycle of its span
     function void apply_clear(input register_event change);
       register_address_t target;
+      int after;
       target = decode_address(change.address, channels);
-      if (last_count_cycle[target.link] >= change.first_cycle - COUNT_SETTLE_CYCLES)
-        ambiguous($sformatf("counter clear %03h next to a hit on link %0d", change.address, target.link));
       if (target.index == COUNT_BUDGET && last_budget_cycle[target.link] + BUDGET_UPDATE_CYCLES >= change.first_cycle)
         ambiguous($sformatf("counter clear %03h next to a budget update", change.address));
+      after = 0;
+      for (int index = 0; index < RECENT_COUNTS; index++)
+        if (recent_cycle[target.link][target.index][index] >= change.first_cycle - COUNT_SETTLE_CYCLES)
+          after++;
       count_low[target.link][target.index] = 0;
-      count_high[target.link][target.index] = 0;
+      count_high[target.link][target.index] = after > 65535 ? 65535 : after;
+      if (verbose > 0 && after > 0)
+        $display("model: clear of counter %0d on link %0d meets %0d increments", target.index, target.link, after);
     endfunction
 
     function void apply_core_reset();

@@ -182,6 +182,11 @@ module hit_concentrator_tb;
   int bin_limit = 32;
   int hits_sent = 0;
 
+  // Links that send one counted event every tick
+  localparam int MASKED_CHANNEL = 31;
+  int burst_left[LINKS] = '{default: 0};
+  int burst_kind[LINKS] = '{default: 0};
+
   function automatic logic [23:0] make_hit(input int link, input int channel, input int window, input int bin,
                                            input int fine, input bit bad_parity = 1'b0);
     logic [15:0] corrected;
@@ -251,6 +256,24 @@ module hit_concentrator_tb;
                     random_range(0, 99) < parity_percent);
   endfunction
 
+  // Hit that the pipeline drops with the given counter
+  function automatic logic [23:0] counter_hit(input int link, input int kind, input int window);
+    int channel;
+    int target;
+    channel = random_range(0, channels - 1);
+    if (channel == MASKED_CHANNEL)
+      channel = 0;
+    target = window;
+    case (kind)
+      COUNT_CHANNEL: channel = random_range(channels, 127);
+      COUNT_MASKED: channel = MASKED_CHANNEL;
+      COUNT_EARLY: target = window + random_range(1, 31);
+      COUNT_LATE: target = window + random_range(32, 62);
+      default: ;
+    endcase
+    return make_hit(link, channel, target % 64, random_range(0, 31), random_range(0, 31), kind == COUNT_PARITY);
+  endfunction
+
   always @(negedge exp_clk) begin
     int next;
     int window;
@@ -276,7 +299,11 @@ module hit_concentrator_tb;
       logic [23:0] data;
       valid = 1'b0;
       data = 24'd0;
-      if (!quiet[link] && traffic == TRAFFIC_FULL) begin
+      if (!quiet[link] && burst_left[link] > 0) begin
+        valid = 1'b1;
+        data = counter_hit(link, burst_kind[link], window);
+        burst_left[link]--;
+      end else if (!quiet[link] && traffic == TRAFFIC_FULL) begin
         valid = 1'b1;
         data = make_hit(link, tick, window, tick, random_range(0, 31));
       end else if (!quiet[link] && traffic == TRAFFIC_RANDOM && random_range(0, 99) < rate[link]) begin
@@ -350,6 +377,7 @@ module hit_concentrator_tb;
   int max_latency = 0;
   int last_hits = -1;
   int skip_frames = 0;
+  int full_pairs = 0;
   bit measure = 1'b0;
 
   always @(negedge core_clk) begin
@@ -450,6 +478,7 @@ module hit_concentrator_tb;
           if (hits < min_frame_hits)
             min_frame_hits = hits;
           if (hits == expected.slots && last_hits == expected.slots) begin
+            full_pairs++;
             if (frame.gap_before > max_full_gap)
               max_full_gap = frame.gap_before;
             if (frame.gap_before > 1)
@@ -459,7 +488,8 @@ module hit_concentrator_tb;
             max_latency = frame.end_exp_cycle - expected.trigger_cycle;
         end
         last_hits = hits;
-      end
+      end else if (measure)
+        last_hits = -1;
       void'(model.expected.pop_front());
       void'(received.pop_front());
     end
@@ -1081,6 +1111,25 @@ module hit_concentrator_tb;
       quiet[link] = 1'b0;
     wait_windows(7);
 
+    // Exp resets at ticks across the window, each closing the windows open at the core
+    // The links are quiet from 12 ticks before each reset to the time sync that fixes the window phase after it.
+    for (int round = 0; round < 6; round++) begin
+      int tick;
+      tick = round == 5 ? 28 : 4 + 5 * round;
+      $display("[%0t] exp reset after tick %0d", $time, tick);
+      wait_tick((tick + 20) % WINDOW_TICKS);
+      for (int link = 0; link < LINKS; link++)
+        quiet[link] = 1'b1;
+      wait_tick(tick);
+      exp_rst_n = 1'b0;
+      #(189.1 + 3.7 * round);
+      exp_rst_n = 1'b1;
+      start_timer_sync();
+      for (int link = 0; link < LINKS; link++)
+        quiet[link] = 1'b0;
+      wait_windows(5);
+    end
+
     // Fabric reset during a write, then an access at the first edge after it
     $display("[%0t] fabric reset alone", $time);
     fork
@@ -1380,8 +1429,58 @@ module hit_concentrator_tb;
       wait_tick(18);
       reg_write(12'h008, 10 + window);
     end
+    budget_upper_cuts();
     drain();
     check_counters(8'hFF);
+  endtask
+
+  // Full window of one class whose cut bin is B
+  // Bins 0 to 2 hold 48 hits and bin B 16 more, so R = 60 is reached at B from 12 below it. The four hits of bin B
+  // left over are those of links 6 and 7, the latest in fine time. Bin B + 1 holds two hits a link, which a cut one bin
+  // late would read, so links 6 and 7 would have four entries to discard before the next frame instead of two.
+  task automatic plan_cut_window(input int base, input int cut);
+    int number;
+    number = future_window(base);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = 0; slot < 6; slot++)
+        plan_hit(base + 2 + slot, link, make_hit(link, slot, number, slot / 2, random_range(0, 31)));
+      for (int slot = 0; slot < 2; slot++)
+        plan_hit(base + 8 + slot, link, make_hit(link, 6 + slot, number, cut, 4 * link + random_range(0, 3)));
+      if (cut < 31)
+        for (int slot = 0; slot < 2; slot++)
+          plan_hit(base + 10 + slot, link, make_hit(link, 8 + slot, number, cut + 1, random_range(0, 31)));
+    end
+  endtask
+
+  // Cut bins 16 to 31, each in the first of two full frames that a time sync closes one cycle apart
+  task automatic budget_upper_cuts();
+    $display("[%0t] cut bins 16 to 31 in back-to-back full frames", $time);
+    traffic = TRAFFIC_NONE;
+    wait_tick(18);
+    reg_write(12'h008, 60);
+    reg_write(12'h00C, 0);
+    wait_windows(2);
+    full_pairs = 0;
+    max_full_gap = 0;
+    last_hits = -1;
+    skip_frames = 0;
+    measure = 1'b1;
+    for (int cut = 16; cut < 32; cut++) begin
+      int base;
+      wait_tick(1);
+      base = tick_cycle(1, 0);
+      plan_cut_window(base, cut);
+      plan_cut_window(base + WINDOW_TICKS, 16 + (cut * 7) % 16);
+      plan_sync(base + WINDOW_TICKS + 20);
+      while (exp_cycle <= base + WINDOW_TICKS + 20)
+        @(negedge exp_clk);
+      wait_windows(3);
+    end
+    wait_windows(3);
+    measure = 1'b0;
+    $display("[%0t] cut bins: %0d full frame pairs, largest gap %0d", $time, full_pairs, max_full_gap);
+    if (full_pairs < 16)
+      fail($sformatf("only %0d back-to-back full frame pairs with upper cut bins", full_pairs));
   endtask
 
   // One link wins every pick of a frame
@@ -1554,25 +1653,8 @@ module hit_concentrator_tb;
     end
     check_pipelined_reads();
 
-    // Counters read and clear
-    $display("[%0t] counters", $time);
-    clean_traffic();
-    previous_percent = 10;
-    early_percent = 5;
-    late_percent = 5;
-    parity_percent = 5;
-    channel_error_percent = 5;
-    reg_write(12'h040 + 12'd16, 32'h0000_00F0);
-    set_rates(30, 60);
-    traffic = TRAFFIC_RANDOM;
-    wait_windows(3);
-    drain();
-    check_counters(8'hFF);
-    for (int link = 0; link < LINKS; link += 3)
-      for (int counter = 0; counter < COUNTERS; counter += 2)
-        reg_write(12'h800 + 12'(64 * link + 4 * counter), $urandom);
-    wait_exp(20);
-    check_counters(8'hFF);
+    // Counters: every outcome, clears and saturation
+    test_counters();
 
     // Core in reset
     $display("[%0t] accesses during a core reset", $time);
@@ -1590,6 +1672,110 @@ module hit_concentrator_tb;
     wait_fabric(8);
     reg_check(12'h008);
     wait_windows(6);
+  endtask
+
+  // One hit of each counted outcome on every link, in the next window
+  task automatic plan_every_counter();
+    int base;
+    int number;
+    wait_tick(2);
+    base = tick_cycle(1, 0);
+    number = future_window(base);
+    for (int link = 0; link < LINKS; link++) begin
+      plan_hit(base + 2, link, make_hit(link, 1, number, 5, 3));
+      plan_hit(base + 3, link, make_hit(link, 2, number, 5, 4));
+      plan_hit(base + 4, link, make_hit(link, 3, number, 5, 5));
+      plan_hit(base + 5, link, make_hit(link, 1, number, 9, 0));
+      for (int kind = COUNT_PARITY; kind <= COUNT_LATE; kind++)
+        plan_hit(base + 5 + kind, link, counter_hit(link, kind, number));
+    end
+  endtask
+
+  task automatic wait_bursts();
+    int left;
+    do begin
+      wait_exp(1);
+      left = 0;
+      for (int link = 0; link < LINKS; link++)
+        left += burst_left[link];
+    end while (left > 0);
+    wait_exp(24);
+  endtask
+
+  task automatic clear_counter(input int link, input int counter);
+    reg_write(12'h800 + 12'(64 * link + 4 * counter), $urandom);
+  endtask
+
+  // Counter clears and saturation
+  task automatic test_counters();
+    int kinds[LINKS] = '{COUNT_PARITY, COUNT_LATE, COUNT_MASKED, COUNT_EARLY, COUNT_CHANNEL, COUNT_PARITY, COUNT_LATE,
+                         COUNT_CHANNEL};
+    $display("[%0t] counters: every outcome on every link", $time);
+    clean_traffic();
+    previous_percent = 10;
+    early_percent = 5;
+    late_percent = 5;
+    parity_percent = 5;
+    channel_error_percent = 5;
+    for (int link = 0; link < LINKS; link++)
+      for (int word = 0; word < (channels + 31) / 32; word++)
+        reg_write(12'h040 + 12'(16 * link + 4 * word), word != 0 ? 32'd0 : link == 1 ? 32'h8000_00F0 : 32'h8000_0000);
+    wait_tick(18);
+    reg_write(12'h008, 1);
+    set_rates(30, 60);
+    traffic = TRAFFIC_RANDOM;
+    wait_windows(2);
+    traffic = TRAFFIC_NONE;
+    plan_every_counter();
+    wait_windows(2);
+    traffic = TRAFFIC_RANDOM;
+
+    // Blank windows after a time sync give CLOSED
+    sync_at_tick(20);
+    wait_windows(3);
+    drain();
+    wait_tick(18);
+    reg_write(12'h008, 60);
+    wait_windows(1);
+    check_counters(8'hFF);
+    for (int link = 0; link < LINKS; link++)
+      for (int counter = 0; counter < COUNTERS; counter++)
+        if (model.count_low[link][counter] == 0)
+          fail($sformatf("counter %0d of link %0d never counted before the clears", counter, link));
+
+    // Clear idle counters
+    $display("[%0t] counters: clears of idle counters", $time);
+    for (int link = 0; link < LINKS; link++)
+      for (int counter = 0; counter < COUNTERS; counter++)
+        clear_counter(link, counter);
+    wait_exp(20);
+    check_counters(8'hFF);
+
+    // Saturate one counter per link, read it at 0xFFFF twice with a further event between
+    $display("[%0t] counters: one event a tick up to saturation", $time);
+    for (int link = 0; link < LINKS; link++) begin
+      burst_kind[link] = kinds[link];
+      burst_left[link] = 65537;
+    end
+    wait_bursts();
+    check_counters(8'hFF);
+    for (int link = 0; link < LINKS; link++)
+      burst_left[link] = 1;
+    wait_bursts();
+    check_counters(8'hFF);
+
+    // Clears while the counter counts, and clears of other counters of a counting link
+    $display("[%0t] counters: clears while counting", $time);
+    for (int link = 0; link < LINKS; link++)
+      burst_left[link] = 3000;
+    for (int round = 0; round < 16; round++) begin
+      int link;
+      wait_exp(random_range(10, 120));
+      link = random_range(0, LINKS - 1);
+      clear_counter(link, round % 4 == 3 ? COUNT_STORED : kinds[link]);
+    end
+    wait_bursts();
+    check_counters(8'hFF);
   endtask
 
   // Reads straight after writes to the same register, back to back
@@ -1637,9 +1823,13 @@ module hit_concentrator_tb;
   end
 
   // Watchdog
+  // The ahb run takes a counter to saturation at one event a tick, 1.55 ms alone.
   initial begin
-    #2000000.0;
-    fail($sformatf("watchdog: test %s still running after 2 ms", test_name));
+    real limit_ns;
+    #1.0;
+    limit_ns = test_name == "ahb" ? 2500000.0 : 2000000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, limit_ns / 1.0e6));
     $display("BENCH FAIL");
     $finish;
   end
