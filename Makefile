@@ -6,11 +6,16 @@ STAMPS := $(BUILD)/stamps
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/sky130hd/$(TOP)/base
 VIEWS := $(BUILD)/views
+export VIEWS_DIR := $(abspath $(VIEWS))
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS)/$(SRAM).lef
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 SYNTH_STAT := $(BUILD)/synth/$(TOP).stat
+
+# Synthesis aims at the stepping B period, so that the base layout closes at
+# 11.904 ns with margin and stepping B needs repair on few paths.
+SYNTH_CORE_PERIOD := 11.428
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -22,7 +27,7 @@ include tools/tools.mk
 # the content of INPUTS differs from the last successful run.
 define stage
 	@mkdir -p $(STAMPS)
-	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	@sum=$$( (cat $(2); echo "$(4)") | sha256sum | cut -c1-64); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$sum" ]; then \
 		echo "$(1): up to date"; \
 	else \
@@ -35,12 +40,12 @@ define stage
 	fi
 endef
 
-.PHONY: ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow
+.PHONY: ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
-# SRAM run-time views
+# SRAM run-time views, and the technology of the GDS merge
 views:
-	$(call stage,views,scripts/sram_views.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef,\
-		tclsh scripts/sram_views.tcl $(VIEWS))
+	$(call stage,views,scripts/sram_views.tcl scripts/gds_tech.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt,\
+		tclsh scripts/sram_views.tcl $(VIEWS) && tclsh scripts/gds_tech.tcl $(VIEWS))
 
 # Synthesis
 synth: views
@@ -48,7 +53,8 @@ synth: views
 	$(call stage,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SRAM_LIB),\
 		mkdir -p $(dir $(SYNTH_NETLIST)) && \
 		$(synth_run) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
-		mv $(SYNTH_NETLIST).tmp $(SYNTH_NETLIST) && tail -4 $(BUILD)/synth/synth.log)
+		mv $(SYNTH_NETLIST).tmp $(SYNTH_NETLIST) && tail -4 $(BUILD)/synth/synth.log,\
+		core period $(SYNTH_CORE_PERIOD))
 
 # Floorplan: outline, SRAMs, taps, power grid
 floorplan: synth
@@ -144,6 +150,84 @@ picture: place
 picture-grid: floorplan
 	GRID=1 DEF=$(BUILD)/floorplan.def IMAGE=$(BUILD)/grid.png SRAM_LEF=$(SRAM_LEF) \
 		$(view_run) scripts/picture.tcl
+
+# Timing groups of the sign-off on the routed design
+signoff-timing: final
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
+		--out build/signoff_timing
+
+# Whole sign-off of the routed design, with the flow's own checks. Every
+# step runs, and the target fails at the end if any of them failed.
+signoff: final
+	@rm -f $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory equiv || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	@test ! -f $(BUILD)/signoff.failed
+
+# Scan, unknown-output and target checks. Each keeps its log under
+# build/dft, shows it as it runs without the cell models' warnings, and
+# passes only on a zero exit with its pass line in the log.
+DFT := build/dft
+define dft_check
+	@mkdir -p $(dir $(3)); start=$$(date +%s); \
+	{ ( $(2) ) 2>&1; echo $$? > $(3).status; } | tee $(3) | grep --line-buffered -v 'warning' ; \
+	if [ "$$(cat $(3).status)" = 0 ] && grep -q '$(4)' $(3); then \
+		echo "$(1): PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "$(1): FAIL in $$(( $$(date +%s) - start )) s, log in $(3)"; exit 1; \
+	fi
+endef
+
+# A spoiled input must fail its check with the expected line in the log
+define dft_expect_failure
+	@mkdir -p $(dir $(3)); start=$$(date +%s); \
+	{ ( $(2) ) 2>&1; echo $$? > $(3).status; } | tee $(3) | grep --line-buffered -v 'warning' ; \
+	if [ "$$(cat $(3).status)" != 0 ] && grep -q '$(4)' $(3); then \
+		echo "$(1): PASS in $$(( $$(date +%s) - start )) s, the spoiled input failed"; \
+	else \
+		echo "$(1): FAIL in $$(( $$(date +%s) - start )) s, the spoiled input was not caught, log in $(3)"; exit 1; \
+	fi
+endef
+
+# Shift through every scan chain of the routed netlist
+scan-flush:
+	$(call dft_check,scan-flush,\
+		$(call scan_netlist_run,$(BUILD)/final.odb,$(DFT)/flush) && \
+		$(call scan_flush_run,$(DFT)/flush/netlist.v,$(DFT)/flush),\
+		$(DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
+
+scan-flush-selftest:
+	$(call dft_expect_failure,scan-flush-selftest,\
+		$(call scan_netlist_run,$(BUILD)/final.odb,$(DFT)/flush_case) && \
+		tclsh tests/cases/scan/framer_gate_closed.tcl $(DFT)/flush_case/netlist.v $(DFT)/flush_case/spoiled.v && \
+		$(call scan_flush_run,$(DFT)/flush_case/spoiled.v,$(DFT)/flush_case),\
+		$(DFT)/flush_case/scan_flush.log,SCAN FLUSH FAIL)
+
+# No unknown output after the resets, four states from an unknown start
+xcheck:
+	$(call dft_check,xcheck,\
+		$(call xcheck_run,$(RTL_FILES)),\
+		$(DFT)/xcheck/xcheck.log,^XCHECK PASS)
+
+xcheck-selftest:
+	$(call dft_expect_failure,xcheck-selftest,\
+		rm -rf $(DFT)/xcheck_case/rtl && \
+		tclsh tests/cases/xcheck/frame_sequence_no_reset.tcl $(DFT)/xcheck_case/rtl $(RTL_FILES) && \
+		$(call xcheck_run,$(addprefix $(DFT)/xcheck_case/rtl/,$(notdir $(RTL_FILES)))),\
+		$(DFT)/xcheck_case/xcheck.log,XCHECK FAIL)
+
+# Targets of the specification that sign-off does not measure
+targets:
+	$(call dft_check,targets,\
+		$(call targets_run,$(BUILD)/final.odb),\
+		$(DFT)/targets/targets.log,^check_targets: PASS)
+
+targets-selftest:
+	$(call dft_expect_failure,targets-selftest,\
+		$(call database_case_run,tests/cases/targets/late_output_bit.tcl,$(BUILD)/final.odb,$(DFT)/targets_case/spoiled.odb) && \
+		$(call targets_run,$(DFT)/targets_case/spoiled.odb),\
+		$(DFT)/targets_case/targets.log,^check_targets: FAIL)
 
 clean-flow:
 	rm -rf $(BUILD)

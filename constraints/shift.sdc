@@ -14,4 +14,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop takes its scan input while shifting.
 set_case_analysis 1 [get_ports scan_enable]
 
+# The tester holds every reset released while shifting. Scan mode takes the
+# reset synchronizers out, so a reset pin would otherwise clear its flops in
+# the middle of a shift.
+set_case_analysis 1 [get_ports {core_rst_n exp_rst_n fabric_rst_n}]
+
 source constraints/common.sdc

@@ -59,5 +59,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Finishing
+# Finishing, with a merge technology that streams the metal fill to the
+# kit's fill layers. The platform sets its own after this file.
 export USE_FILL = 1
+override export KLAYOUT_TECH_FILE = $(VIEWS_DIR)/sky130hd.lyt

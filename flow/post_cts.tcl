@@ -101,4 +101,32 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# Buffer again each input port whose buffer repair took away, and keep it
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv|dly|clkdlybuf)} $cell]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    lappend port_buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [get_ports $name]] \
+        -location $location -buffer_name port_buffer -net_name port_net]
+    puts "post_cts: buffer put back at $name"
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
 detailed_placement

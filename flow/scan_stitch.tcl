@@ -1,15 +1,18 @@
 # Scan chains by location
 #
 # Six chains run on core_clk and one each on exp_clk and fabric_clk, so that
-# no chain crosses a clock. Flops are ordered along a serpentine of
-# horizontal bands and each clock's order is cut into its chains. No chain
-# ends on the first stage of a synchronizer, whose output must feed only the
-# second stage.
+# no chain crosses a clock. Each clock's flops are cut into upright strips,
+# one a chain, and ordered along a serpentine of horizontal bands, south
+# through the western half of the strip and back north through the eastern
+# half. Both ends of a chain then lie by the scan ports on the north edge,
+# which are timed in the functional mode too. No chain ends on the first
+# stage of a synchronizer, whose output must feed only the second stage, and
+# each ends on a lightly loaded flop.
 
 set chains_of_clock {core_clk {0 1 2 3 4 5} exp_clk {6} fabric_clk {7}}
-set ::first_stage_patterns {*u_sync*.stage1* *u_reset_*.stage?0?*}
 set band_height 40.0
 set fanout 16
+set trunk_fanout 4
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -43,13 +46,31 @@ proc clock_port {net} {
     return $port
 }
 
-proc is_first_stage {name} {
-    global first_stage_patterns
-    set name [string map {\\ ""} $name]
-    foreach pattern $first_stage_patterns {
-        if {[string match $pattern $name]} { return 1 }
+# A flop of a synchronizer or reset synchronizer is its first stage when its
+# data does not come from another flop of the same instance
+proc is_first_stage {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    set owner [string range $name 0 [expr {[string last . $name] - 1}]]
+    if {![string match *u_sync* $owner] && ![string match *u_reset_sync* $owner]} { return 0 }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} { return 1 }
+    set net [$data getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 1 }
+        set cell [[$driver getMaster] getName]
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set driver_name [string map {\\ ""} [$driver getName]]
+            return [expr {[string first $owner. $driver_name] != 0}]
+        }
+        if {![string match *buf* $cell] && ![string match *inv* $cell] && ![string match *dly* $cell]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 1 }
     }
-    return 0
+    return 1
 }
 
 proc net_of {iterm name} {
@@ -74,34 +95,50 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set band [expr {int($y / ($band_height * $dbu))}]
     set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops($clock) [list $band $key $inst]
+    lappend flops($clock) [list $band $key $inst $x]
 }
 
-# Cut each clock's serpentine into its chains and wire them
+# Give each chain an upright strip of equal count, run a serpentine down its
+# western half and up its eastern half, and wire it
 set ends {}
 dict for {clock chains} $chains_of_clock {
     if {![info exists flops($clock)]} {
         utl::error FLW 932 "no scan flop on $clock"
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -real -index 1 $flops($clock)]] {lindex $item 2}]
-    set count [llength $order]
+    set by_x [lsort -integer -index 3 $flops($clock)]
+    set count [llength $by_x]
     set pieces [llength $chains]
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set chain [lindex $chains $piece]
-        set members [lrange $order [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]
+        set strip [lrange $by_x [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set down [lsort -integer -decreasing -index 0 [lsort -real -index 1 [lrange $strip 0 [expr {$half - 1}]]]]
+        set up [lsort -integer -index 0 [lsort -real -index 1 [lrange $strip $half end]]]
+        set members [lmap item [concat $down $up] {lindex $item 2}]
 
-        # Move a first stage away from the chain's end
-        set last [expr {[llength $members] - 1}]
-        for {set index $last} {$index >= 0} {incr index -1} {
-            if {![is_first_stage [[lindex $members $index] getName]]} break
+        # End on a lightly loaded flop in the northern band of the way up
+        set tail -1
+        set tail_score ""
+        for {set index $half} {$index < [llength $members]} {incr index} {
+            set inst [lindex $members $index]
+            if {[is_first_stage $inst]} continue
+            set loads 0
+            set output_net [[$inst findITerm Q] getNet]
+            if {$output_net ne "NULL"} {
+                foreach iterm [$output_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            }
+            lassign [$inst getLocation] x y
+            set score [list [expr {$loads <= 2}] $y]
+            if {$tail < 0 || [lindex $score 0] > [lindex $tail_score 0] ||
+                ([lindex $score 0] == [lindex $tail_score 0] && $y > [lindex $tail_score 1])} {
+                set tail $index
+                set tail_score $score
+            }
         }
-        if {$index < 0} {
+        if {$tail < 0} {
             utl::error FLW 933 "chain $chain holds only synchronizer first stages"
         }
-        if {$index != $last} {
-            set tail [lindex $members $index]
-            set members [linsert [lreplace $members $index $index] end $tail]
-        }
+        set members [linsert [lreplace $members $tail $tail] end [lindex $members $tail]]
 
         # Scan input, flop to flop, scan output
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -132,27 +169,34 @@ dict for {clock chains} $chains_of_clock {
     }
 }
 
-# Buffer tree for the scan enable, built from the leaves up by location
+# Buffer tree for the scan enable, from the leaves up, each buffer driving
+# a compact group found by halving the sinks along their wider spread. The
+# trunk buffers drive few loads, since their nets span the die.
+proc groups {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]
+}
+
 set port_net [[$block findBTerm scan_enable] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
 }
 set level 0
 set leaf_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
 set trunk_buffer [$db findMaster sky130_fd_sc_hd__buf_8]
-while {[llength $sinks] > $fanout} {
-    set placed {}
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set band [expr {int($y / ($band_height * $dbu * ($level + 1)))}]
-        lappend placed [list $band [expr {$band % 2 ? -$x : $x}] $iterm $x $y]
-    }
-    set placed [lsort -integer -index 0 [lsort -real -index 1 $placed]]
+while {[llength $sinks] > 1} {
     set drivers {}
     set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
-    for {set start 0} {$start < [llength $placed]} {incr start $fanout} {
-        set group [lrange $placed $start [expr {$start + $fanout - 1}]]
+    foreach group [groups $sinks [expr {$level == 0 ? $fanout : $trunk_fanout}]] {
         set index [llength $drivers]
         set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
         set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
@@ -160,18 +204,20 @@ while {[llength $sinks] > $fanout} {
         set sum_x 0
         set sum_y 0
         foreach item $group {
-            lassign $item band key iterm x y
+            lassign $item iterm x y
             $iterm disconnect
             $iterm connect $net
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         foreach pin {VPWR VPB} { [$buffer findITerm $pin] connect [$block findNet VDD] }
         foreach pin {VGND VNB} { [$buffer findITerm $pin] connect [$block findNet VSS] }
         [$buffer findITerm A] connect $port_net
-        lappend drivers [$buffer findITerm A]
+        lappend drivers [list [$buffer findITerm A] $x $y]
     }
     puts "scan_stitch: scan enable level $level, [llength $drivers] buffers"
     set sinks $drivers

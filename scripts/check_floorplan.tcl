@@ -13,7 +13,6 @@ set grid_pitch 6.9
 set grid_offset 0.8
 set grid_tolerance 0.05
 set chain_clocks {core_clk 6 exp_clk 1 fabric_clk 1}
-set first_stage_patterns {*u_sync*.stage1* *u_reset_*.stage?0?*}
 
 set failures 0
 proc check {ok text} {
@@ -169,20 +168,38 @@ proc clock_port {net} {
     return ""
 }
 
-proc is_first_stage {name} {
-    global first_stage_patterns
-    set name [string map {\\ ""} $name]
-    foreach pattern $first_stage_patterns {
-        if {[string match $pattern $name]} { return 1 }
+# A flop of a synchronizer or reset synchronizer is its first stage when its
+# data does not come from another flop of the same instance
+proc is_first_stage {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    set owner [string range $name 0 [expr {[string last . $name] - 1}]]
+    if {![string match *u_sync* $owner] && ![string match *u_reset_sync* $owner]} { return 0 }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} { return 1 }
+    set net [$data getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 1 }
+        set cell [[$driver getMaster] getName]
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set driver_name [string map {\\ ""} [$driver getName]]
+            return [expr {[string first $owner. $driver_name] != 0}]
+        }
+        if {![string match *buf* $cell] && ![string match *inv* $cell] && ![string match *dly* $cell]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 1 }
     }
-    return 0
+    return 1
 }
 
 # Next flop of a chain, or its end, through buffers and inverters that
 # repair added
 proc next_link {net chain} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set following {}
         foreach net $frontier {
             foreach bterm [$net getBTerms] {
@@ -195,10 +212,9 @@ proc next_link {net chain} {
                 set inst [$iterm getInst]
                 if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
                 set cell [[$inst getMaster] getName]
-                if {[string match *buf* $cell]} {
-                    lappend following [[$inst findITerm X] getNet]
-                } elseif {[string match *inv* $cell]} {
-                    lappend following [[$inst findITerm Y] getNet]
+                if {![string match *buf* $cell] && ![string match *inv* $cell] && ![string match *dly* $cell]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend following [$output getNet] }
                 }
             }
         }
@@ -230,7 +246,7 @@ if {$stage eq "placed"} {
         check $ok "chain $chain: [llength $flops] flops on [join $clocks {, }][expr {$ended ? "" : ", broken"}]"
         if {$ok} {
             dict incr found [lindex $clocks 0]
-            check [expr {![is_first_stage [[lindex $flops end] getName]]}] "chain $chain ends away from a synchronizer first stage"
+            check [expr {![is_first_stage [lindex $flops end]]}] "chain $chain ends away from a synchronizer first stage"
         }
     }
     dict for {clock count} $chain_clocks {
