@@ -162,6 +162,9 @@ signoff: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory equiv || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory scan-flush || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory xcheck || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory targets || touch $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
