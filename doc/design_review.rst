@@ -5,17 +5,18 @@ The plan was reviewed against the Saloon-HMC block implementation
 specification before any design work, by working concrete cases through it.
 Findings R1 to R10 come from the first reading and S1 to S5 from a second
 reading of the fixed plan. Every finding was fixed in the hit concentrator
-plan. Testbench runs are named by their ``+test`` value, and layout runs by
-their make target.
+plan before the RTL was written, and each has its test. Testbench runs are
+named by their ``+test`` value, and layout checks by their make target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 33 20
+   :widths: 5 30 9 30 8 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - R1
      - Eight links in class 0 at a hit a tick and 60 slots. The frame ends
@@ -25,7 +26,8 @@ their make target.
      - serious
      - Cut bin B found at close, boundary readouts stop after bin B, the rest
        of bin B is discarded, a class that starts at R = 0 is skipped.
-     - workload, budget
+     - fixed
+     - ``workload``, ``workload`` at 63 slots and 87.5 MHz, ``budget``
    * - R2
      - One link wins 28 times in a row. Its credit loop of 9 to 11 cycles
        exceeds 8 FIFO entries, the merge waits inside the frame, and the bin
@@ -33,61 +35,74 @@ their make target.
      - serious
      - One transport stage, which keeps read-to-pin within 8 cycles, and a
        prefetch FIFO of the credit loop plus one (8 + 1 entries).
-     - one_link, placement timing
+     - fixed
+     - ``one_link`` (one link wins all 48 picks of each of its frames,
+       frames back to back, no merge wait), ``make targets``
+       (read-to-pin stages)
    * - R3
      - First entries reach two empty links at one edge. Each is compared with
        the other's old empty head and both win.
      - serious
      - Every pair compared on the heads after the edge, from registered
        inputs.
-     - first_entries, random
+     - fixed
+     - ``first_entries``, ``random`` (seeds 1 and 2)
    * - R4
      - Link 4 moves from class 1 to class 0 before window N is read, and the
        frame holds 70 hits.
      - serious
      - SLOTS and CLASS latched at each close, a write taking effect at the
        next close.
-     - budget, random
+     - fixed
+     - ``budget``, ``random`` (seeds 1 and 2)
    * - R5
      - Time sync at tick 10 of window 37. The Gray-coded window number jumps
        and window 26 can be sampled, and windows 36 and 37 never close.
      - serious
      - Window opens sent by request and acknowledge with held fields and a
        resync flag, open windows closed in order at a resync.
-     - time_sync, reset_alone
+     - fixed
+     - ``time_sync``, ``reset_alone``
    * - R6
      - ``fabric_rst_n`` falls 0.3 ns before the core edge that loads a
        register write, which takes a mix of old and cleared bits.
      - serious
      - Partner resets synchronized on the partner's clock, toggles and held
        fields not cleared by a partner's reset.
-     - reset_alone, reset_min
+     - fixed
+     - ``reset_alone``, ``reset_min``
    * - R7
      - The port 1 address pins lie in three places on the SRAM, and their
        0.04 ns transition limit is met by no cell.
      - serious
      - An address register copy by each pin group, the view used without the
        limit, a constrained transition and strong drivers at the pins.
-     - sign-off electrical, floorplan check
+     - fixed
+     - ``make signoff-timing`` (slack and electrical at the SRAM pins)
    * - R8
      - With taps counted and 0.7 mm\ :sup:`2` of cells, the first outline is
        at 54% utilization.
      - serious
      - Outline computed from the first synthesis with taps counted.
-     - floorplan check
+     - fixed
+     - ``make ci-flow`` (floorplan utilization with taps),
+       ``make targets``
    * - R9
      - A hit captured two ticks before a window step is judged against a
        window that depends on the clock phase.
      - minor
      - Each hit tagged at capture and judged against its tag, a fixed drain
        time D before each close.
-     - random
+     - fixed
+     - ``random`` (seeds 1 and 2)
    * - R10
      - 11.905 ns is longer than the 84.0 MHz period and 11.429 ns longer
        than the 87.5 MHz period.
      - minor
      - Periods of 11.904 ns, 23.623 ns and 11.428 ns.
-     - placement timing
+     - fixed
+     - ``make signoff-timing`` (clocks and constraints against the
+       specification's periods)
    * - S1
      - During the drain a hit of window W+2's first tick reaches the filter
        before window W closes. Three windows are live with two seen bitmaps,
@@ -95,7 +110,8 @@ their make target.
      - serious
      - One seen bitmap per ring quarter, the quarter taken from the tag's
        2-bit sequence.
-     - workload, random
+     - fixed
+     - ``workload``, ``random`` (seeds 1 and 2)
    * - S2
      - 60 slots, link 0 in class 0 with hits in bins 0 to 19, links 1 to 7
        in class 1 in every bin, R = 40 and B = 5. Ending the frame when R
@@ -103,7 +119,8 @@ their make target.
      - serious
      - Boundary heads excluded once R hits are sent, their leftovers
        discarded in parallel, the trailer sent when every link has finished.
-     - budget
+     - fixed
+     - ``budget``
    * - S3
      - A core reset alone clears the acknowledge toggle but not the request,
        so the last register write is replayed or the next one is lost.
@@ -111,17 +128,20 @@ their make target.
      - Request synchronizers one stage deeper than the reset synchronizers,
        the acknowledge following the request during either reset, ERROR
        while the core reset is seen.
-     - reset_alone, reset_min, ahb
+     - fixed
+     - ``reset_alone``, ``reset_min``, ``ahb``
    * - S4
      - A time sync early in a window finds all four quarters in use (two
        windows closing, one being read, one waiting to be cleared).
      - serious
      - Time sync accepted only on tick 0 and ticks 12 to 31, and four blank
        windows after every resync.
-     - time_sync
+     - fixed
+     - ``time_sync``
    * - S5
      - An offset wraps a hit of the first window after a resync into window
        63, a previous window that was never opened, and it is accepted.
      - serious
      - ``prev_ok`` in the capture tag, and such hits counted as CLOSED.
-     - time_sync
+     - fixed
+     - ``time_sync``

@@ -12,7 +12,7 @@ Ports
 -----
 
 The top module is ``hit_concentrator`` with the parameter ``CHANNELS``
-(channels per link, a multiple of 8 from 48 to 96, default 64). Every output
+(channels per link, a multiple of 8 from 48 to 96, default 48). Every output
 is driven straight from a flop. Inputs are taken as driven by
 ``sky130_fd_sc_hd__buf_4`` and outputs as loaded with 20 fF. The budgets are
 external delays relative to the clock named.
@@ -220,7 +220,8 @@ counter of its link.
 
 Rules 10 and 11 keep the hit that reaches the core first, which is the one
 sampled first on that link, whatever its time value. A window stores at most
-two hits per bin and 64 per link.
+one hit per channel and two per bin on each link, so at most 48 hits a link
+at the default of 48 channels.
 
 
 Frame output
@@ -344,9 +345,11 @@ single access.
 A valid access is carried to the core by request and acknowledge and is
 executed there in one ``core_clk`` cycle, which lies between its address
 phase and the end of its data phase. ``ahb_hreadyout`` is 0 until the
-acknowledge returns, which takes 6 to 9 wait states for a read and 7 to 10
-for a write (a write is sent once its data has been taken). The count varies
-with the phase between the clocks. One access is handled at a time.
+acknowledge returns (a write is sent once its data has been taken). With
+``core_clk`` at 84.0 MHz this takes 6 to 7 wait states for a read and 7 to 8
+for a write, as the testbench measures them, and up to 9 and 10 when a
+synchronizer resolves one edge late. The count varies with the phase between
+the clocks. One access is handled at a time.
 
 ``ahb_hresp`` is 1 for an ERROR response, which takes two cycles as the
 protocol requires: ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, then
@@ -390,7 +393,7 @@ does not define read 0 and ignore writes. In the table i is the link (0 to 7).
    * - 0x004
      - CONFIG
      - R
-     - {16'd0, 8'd8, ``CHANNELS``} (0x00000840 at 64 channels)
+     - {16'd0, 8'd8, ``CHANNELS``} (0x00000830 at 48 channels)
      - [15:8] links, [7:0] channels per link
    * - 0x008
      - SLOTS
@@ -572,11 +575,17 @@ running. No port accepts a transfer while the logic behind it is in reset.
      - The AHB slave returns to idle (``ahb_hreadyout`` = 1,
        ``ahb_hresp`` = 0). Core registers keep their values.
      - A write in flight is executed whole in the core or not at all, and
-       never twice. Address phases taken at the first two ``fabric_clk``
-       edges after ``fabric_rst_n`` rises are ignored and complete with a
-       zero-wait OKAY and ``ahb_hrdata`` = 0, the third may be ignored or
-       executed, and from the fourth edge accesses are executed.
+       never twice. See the rule for the first access below.
 
 A window open in flight at any reset is absorbed and never replayed, and no
 hit written before a reset is read after it. Resets asserted together, or
 overlapping in any order, give the union of these effects.
+
+The AHB-Lite slave is still held in reset during the first two
+``fabric_clk`` cycles after ``fabric_rst_n`` rises. An access whose address
+phase falls in either of them completes as a zero-wait OKAY with
+``ahb_hrdata`` = 0 and has no effect. The first access that takes effect may
+start in the third cycle, so the bus master leaves the first two cycles
+idle. When ``fabric_rst_n`` rises too close before the first edge, an access
+in the third cycle is lost as well, and from the fourth cycle on every
+access takes effect.

@@ -3,9 +3,9 @@ Hit concentrator plan
 
 The hit concentrator core takes hits from eight wire-chamber links and keeps
 the earliest hit of each channel in each window of 32 experiment ticks. It
-stores up to 64 hits a link a window in one SRAM per link and sends one
-CRC-protected frame per window to the serializer, one 32-bit word per core
-cycle. It is one flat block (``hit_concentrator``) in sky130A with the
+stores the hits of each link in one SRAM, with 64 slots a window, and sends
+one CRC-protected frame per window to the serializer, one 32-bit word per
+core cycle. It is one flat block (``hit_concentrator``) in sky130A with the
 ``sky130_fd_sc_hd`` cells and eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
 SRAMs. The targets are those of the Saloon-HMC block implementation
 specification, section Targets. What you see at the ports and registers is
@@ -273,7 +273,8 @@ come after the boundary class has been cut. The frame holds 60 hits.
 
 The result per window is a mode per link (skip, full, or boundary up to bin
 B), R, the number of hits to send, the stored total, and the header and
-trailer fields. The budget delivers it at most 8 core cycles after the close.
+trailer fields. The budget is a pipeline of seven stages and delivers the
+result 7 core cycles after the close.
 
 
 Readout, merge and framer
@@ -342,36 +343,47 @@ Read-to-pin latency
 ~~~~~~~~~~~~~~~~~~~
 
 When a link wins the merge, its word must reach the output pins within 8 core
-cycles of the read address register. The chain is counted in rising edges
-after the read address register is loaded.
+cycles of the read address register. In the routed netlist the path has six
+register stages after the read address register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 10 60 30
 
-   * - Edge
-     - Register loaded
+   * - Stage
+     - Register
+     - Module
    * - 1
-     - SRAM input latch
+     - SRAM input register, read data after the falling edge
+     - ``sram_256x32``
    * - 2
      - Capture flops at ``dout1``
+     - ``readout``
    * - 3
-     - Bin sort
+     - Transport register (the readout's entry output), which drives the
+       2.2 mm to the merge
+     - ``readout``
    * - 4
-     - Transport
+     - Prefetch FIFO entry, the head
+     - ``prefetch_fifo``
    * - 5
-     - Prefetch FIFO, entry becomes the head
+     - Merge word register (winner picked)
+     - ``merge``
    * - 6
-     - Merge register (winner picked)
-   * - 7
      - Framer output register, on the ``out_*`` pins
+     - ``framer``
 
-Every read reaches the transport stage exactly four cycles after its read
-address, so a word is at the pins 7 cycles after its read address. The one
-exception is slot 0 of a two-hit bin whose slot 1 has the earlier fine time.
-The bin sort sends slot 1 first, and slot 0 takes the next transport cycle and
-reaches the pins after 8 cycles, which is the limit. A testbench assertion
-checks the bound on every read.
+The bin sort register stands beside the path between the capture flops and
+the transport register. A hit normally spends one cycle in it, while the
+next capture is compared with it, so it reaches the pins 7 cycles after its
+read address register is loaded. A swapped pair is a two-hit bin whose slot 1
+has the earlier fine time. Its slot 1 goes from the capture flops through the
+sort multiplexer straight into the transport register and reaches the pins
+after 6 cycles, while slot 0 stays a second cycle in the bin sort register
+and reaches them after 8 cycles, which is the limit. Every read fills a
+transport slot exactly four cycles after its read address (a swapped pair
+only exchanges its two hits), and assertions in the readout, merge and
+framer check this and each later step on every read.
 
 Merge
 ~~~~~
@@ -391,8 +403,8 @@ so the trailer and CRC word can go out while its leftovers are still being
 discarded.
 
 A frame starts when its budget is known, the previous frame has ended, and
-every link either holds the last entry of the window or has at most one
-credit left. A link then has at least eight entries in its FIFO or on their
+every link either holds the last entry of the window or has at most two
+credits left. A link then has at least seven entries in its FIFO or on their
 way to it, which keeps up with a pick every cycle, so the frame has no idle
 cycle inside it.
 
@@ -449,7 +461,7 @@ window N+4 opens, two windows later. The close latency, the budget and frame
 N must therefore fit in two windows (127 core cycles at 84.0 MHz, 132 at 87.5
 MHz). The close latency counts from the edge of ``exp_clk`` that samples tick
 0 of window N+2. The worst case is a full frame whose prefetch FIFOs start
-empty, so that the header waits for eight reads per link. A frame that
+empty, so that the header waits for seven reads per link. A frame that
 follows its predecessor finds its reads already issued behind the previous
 window and starts earlier.
 
@@ -473,23 +485,23 @@ window and starts earlier.
      - 26
      - 27
    * - Budget
-     - 8
-     - 8
-   * - Readout start, 8 reads and the header register
-     - 12
-     - 12
+     - 7
+     - 7
+   * - Readout start, 7 reads and the header register
+     - 11
+     - 11
    * - Frame (SLOTS + 3 words)
      - 63
      - 66
    * - Total
-     - 109
-     - 113
+     - 107
+     - 111
    * - Two windows
      - 127
      - 132
    * - Margin
-     - 18
-     - 19
+     - 20
+     - 21
 
 The last read of window N precedes its last hit word, so the quarter is
 released before the end of frame N and well before the first hit of window
@@ -525,14 +537,14 @@ of W-2 has not started yet.
      - 87.5 MHz
    * - Latest start of frame W-2 (close latency, budget and readout start
        after window W opened, less the 12 ticks of window W)
-     - 23
-     - 23
+     - 21
+     - 21
    * - Frames W-2, W-1 and W, with up to two idle cycles
      - 191
      - 200
    * - Backlog read out by
-     - 214
-     - 223
+     - 212
+     - 221
    * - Three windows
      - 190.5
      - 198.4
@@ -540,8 +552,8 @@ of W-2 has not started yet.
      - 254.0
      - 264.6
    * - Margin with four blank windows
-     - 40
-     - 41
+     - 42
+     - 43
 
 Three blank windows are not enough at either clock. Four are, even after an
 ``exp_clk`` reset, when the sequence S restarts at 0 and the first window
@@ -611,8 +623,9 @@ synchronized requests without executing them, so no request is replayed and
 the toggles stay in step. On the fabric side the view of the core reset has
 three stages, as many as the acknowledge synchronizer. This is safe because
 the acknowledge carries whether the core executed the access, and an access
-that the core dropped in its reset ends with ERROR. The FIFO read pointer follows the synchronized write pointer
-during either reset, which empties the FIFO. Request toggles and the held
+that the core dropped in its reset ends with ERROR. The FIFO read pointer
+follows the synchronized write pointer during either reset, which empties
+the FIFO. Request toggles and the held
 address and data are not cleared by a partner's reset, so a transfer in
 flight completes whole or not at all. The behaviour that you see at the ports
 is given in the hit concentrator interface specification, section Resets.
@@ -799,8 +812,8 @@ A\ :sub:`halo`, the core area is
 
    A_{core} = \frac{A_{cell} + A_{sram} - t \, A_{halo}}{0.48 - t}
 
-Each SRAM is 479.78 x 397.5 um, so the eight take 1.526 mm\ :sup:`2`. The
-flops alone at ``CHANNELS`` = 64 come to about 14,300.
+Each SRAM is 479.78 x 397.5 um, so the eight take 1.526 mm\ :sup:`2`. At
+the default of 48 channels the flops in the table come to about 12,700.
 
 .. list-table::
    :header-rows: 1
@@ -810,11 +823,11 @@ flops alone at ``CHANNELS`` = 64 come to about 14,300.
      - Per link
      - Block
    * - t0 table (8 bits a channel)
-     - 512
-     - 4,096
+     - 384
+     - 3,072
    * - Seen bitmaps (4 quarters)
-     - 256
-     - 2,048
+     - 192
+     - 1,536
    * - Occupancy (4 quarters x 32 bins x 2 bits)
      - 256
      - 2,048
@@ -828,16 +841,21 @@ flops alone at ``CHANNELS`` = 64 come to about 14,300.
      - 160
      - 1,280
    * - Mask, offset, stored counts and flags
-     - 112
-     - 896
+     - 96
+     - 768
    * - Total
-     -
-     - 14,344
+     - 1,585
+     - 12,680
 
-With the pipelines, merge, framer and AHB slave the plan counts about 16,000
-flops and 22,000 other cells, or about 0.7 mm\ :sup:`2`, which gives a core of
-about 2.67 x 1.78 mm. The outline script computes the outline from the
-synthesized netlist with this formula and keeps whole rows and sites.
+The estimate before synthesis was about 16,000 flops and 22,000 other cells
+at 64 channels. The first synthesis gave 78,683 cells and 20,739 registers
+at 64 channels, and 71,473 cells and 19,075 registers at 48. The registers
+beyond the table belong to the pipelines, the register file, the merge and
+the framer. The specification accepts 48 to 96 channels and asks for the
+count that comes nearest 38,000 cells. Both counts lie far above it, so
+``CHANNELS`` is 48, the default of the top. The outline script computes the
+outline from the synthesized netlist with the formula above and keeps whole
+rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -845,12 +863,20 @@ synthesized netlist with this formula and keeps whole rows and sites.
 
    * - Figure
      - Value
-   * - Cell area A\ :sub:`cell`
-     - to be filled from the first synthesis
-   * - Core and die size
-     - to be filled from the first synthesis
-   * - Utilization with taps
-     - to be filled from the first synthesis
+   * - Cell area A\ :sub:`cell`, first synthesis
+     - 815,834 um\ :sup:`2`
+   * - SRAM area A\ :sub:`sram`
+     - 1,525,700 um\ :sup:`2`
+   * - Die
+     - 2766.24 x 1844.16 um
+   * - Core (extent of the rows)
+     - 2745.74 x 1822.40 um
+   * - Utilization with taps and SRAMs at the floorplan
+     - 47.92%
+   * - Cells after placement, repair and clock trees
+     - 84,255 cells of 1,038,263 um\ :sup:`2`, taps and fill not counted
+   * - Utilization at sign-off, with taps and SRAMs
+     - 52.4%
 
 Regions
 ~~~~~~~
@@ -892,8 +918,9 @@ edge. Orientation FS mirrors this top to bottom. The readout keeps a copy of
 its read address register by each group, all loaded from the same next-address
 logic. Port 0 has ``addr0[7:1]``, ``csb0`` and ``web0`` on the west edge. The
 gaps between SRAMs are at least 60 um wide because they carry these side pins.
-Four SRAMs and three gaps take 2.10 mm of the core width, which leaves the
-west and east strips about 0.57 mm together at the estimated outline.
+The SRAMs of a row stand at a pitch of 604.44 um, with gaps of 124.66 um, so
+the four take 2.29 mm of the core width and leave a west strip of 0.12 mm
+and an east strip of 0.33 mm.
 
 Pins
 ~~~~
@@ -915,8 +942,8 @@ Pins
    * - Clocks, resets, scan ports
      - north
 
-Power grid
-~~~~~~~~~~
+Power
+~~~~~
 
 Signals are routed on met1 to met4. The standard-cell rails on met1 join
 straps on met4 (vertical) and met5 (horizontal), and met5 crosses the SRAMs.
@@ -925,8 +952,30 @@ on met5, which joins its ``vccd1`` and ``vssd1`` pins to the core grid. The
 SRAM's met3 side pins pass under the met4 sides of the ring and its met4 top
 and bottom pins under the met5 sides. The grid is fed at block pins along the
 die edges, where the pad ring's core supply meets it. The static IR drop must
-stay within 2% on each rail (32 mV at 1.60 V), with each SRAM taken at 5 mW
-(3.1 mA) with both ports active.
+stay within 2% on each rail, with each SRAM taken at 5 mW with both ports
+active.
+
+The whole sign-off of the routed base gives the figures below, at the
+typical corner and with the activity of the testbench's workload run. They
+are estimates, because the SRAM has a typical view only and is taken at
+5 mW each in addition to its Liberty power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - Power at the workload
+     - 151.1 mW
+     -
+   * - Power of the eight SRAMs, included above
+     - 52.0 mW
+     -
+   * - Static IR drop, worst rail
+     - 0.39% (7.1 mV)
+     - 2% a rail
 
 
 Stepping B
@@ -947,3 +996,90 @@ merge pick and refill, the transport from the SRAMs to the merge and the SRAM
 capture. The base keeps placement room beside them, so that the ECO can work
 there. The stepping B sign-off configuration uses the same limits with the
 new period, a frozen table and its own goal of 63 hits a frame.
+
+
+Verification
+------------
+
+The self-checking testbench drives every port and compares each frame,
+counter and AHB-Lite response with a reference model written from the hit
+concentrator interface specification. It reads CONFIG and runs at the
+channel count of the top. A run is chosen by its ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus
+   * - ``workload``
+     - All links at one hit a tick in one class with SLOTS = 60. It gives
+       the throughput figure and the activity for power, and it is run again
+       at 63 slots with ``core_clk`` at 87.5 MHz for stepping B.
+   * - ``random``
+     - Random traffic with register writes during it, seeds 1 and 2
+   * - ``reset_alone``
+     - Each reset alone in mid-traffic, with an access and a hit in the
+       first cycle after it
+   * - ``reset_min``
+     - Minimum-length resets, alone and together, from the power-up state
+   * - ``time_sync``
+     - Time syncs on ticks 0, 5 and 12, late in a window and during blank
+       windows
+   * - ``overflow``
+     - Bin overflows and duplicate channels, with hits of three live windows
+       on one channel
+   * - ``budget``
+     - Budget cuts with several classes, SLOTS and CLASS written during
+       traffic
+   * - ``one_link``
+     - One link takes every pick of a frame
+   * - ``first_entries``
+     - Two or more links receive their first entries in the same cycle
+   * - ``ahb``
+     - AHB-Lite protocol, address map, counter clears and saturation, and
+       the wait states
+
+With 48 channels a link stores at most 48 hits a window, so in the
+``one_link`` run one link wins all 48 picks of each of its frames, the frames
+follow each other back to back, and the merge never waits.
+
+The layout is checked by these make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Checks
+   * - ``ci-flow``
+     - Flow through global placement, then the flow checks (constraints,
+       SRAM placement, supply pins) and the floorplan checks (utilization,
+       outline, SRAM rows, keep-outs, pin sides, scan chains, routing
+       layers)
+   * - ``check-selftest``
+     - Each spoiled input under ``tests/cases`` fails the flow checks
+   * - ``equiv``
+     - The globally placed netlist is equivalent to the RTL in the ``func``
+       mode
+   * - ``scan-flush``
+     - A pattern shifts through every scan chain of the routed netlist
+   * - ``xcheck``
+     - No output is unknown after the resets, in four states from an
+       unknown start
+   * - ``targets``
+     - Outline aspect, utilization at the floorplan and read-to-pin register
+       stages on the routed design, with SRAM driver distances and clock
+       insertion delays for information
+   * - ``signoff-timing``
+     - The timing groups of the sign-off on the routed design
+   * - ``signoff``
+     - The whole sign-off of the routed design, with every check above
+
+The sign-off also inserts mutants into the RTL and runs the testbench on
+each. One mutant of the window control survives. It lets the window-open
+acknowledge follow the request at all times, not only when the control is
+idle. No stimulus inside the specification can tell the two apart, because
+the 12-tick rule of section Time sync rule and the minimum reset length keep
+every request away from a drain in progress. The window control's own
+assertion states the same.
