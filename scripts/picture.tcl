@@ -28,6 +28,18 @@ if {[info exists ::env(GRID)]} {
     set area [lmap value [list [expr {[$corner xMin] - $margin}] [expr {[$corner yMin] - $margin}] \
         [expr {[$corner xMax] + $margin}] [expr {[$corner yMax] + $margin}]] {expr {$value / double($dbu)}}]
     save_image -area $area -resolution 0.5 $::env(IMAGE)
+} elseif {[info exists ::env(ROUTED)]} {
+    # Show cells and signal wires, leave the grid and fill out
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/met5" visible false
+    gui::set_display_controls "Layers/via4" visible false
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
+        -resolution 4.0 $::env(IMAGE)
 } else {
     # Show cells and pins, leave the grid out
     gui::set_display_controls "Nets/*" visible false

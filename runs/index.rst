@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off that decided something. The
+slacks are at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in
+functional mode, in ns. Placement figures use estimated wires and ideal
+clocks, later figures propagated clocks and extracted parasitics. Overflow
+is that of global routing against the capacity left by the layer
+adjustments (met1 0.6, met2 0.45, met3 0.2, met4 0.15); detailed routing
+finished with no violation in both routed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synthesis_channels.rst`` (64 channels)
+     - 437938d
+     - synthesis
+     - -1.53 (estimate)
+     -
+     -
+     -
+     -
+     - 891,291 cells
+   * - ``synthesis_channels.rst`` (48 channels)
+     - 437938d
+     - synthesis
+     - -2.93 (estimate)
+     -
+     -
+     -
+     -
+     - 815,834 cells
+   * - ``placement_first.rst``
+     - 437938d
+     - detailed placement
+     - +0.07
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - die 5,101,389
+   * - ``route_first.rst``
+     - 2160fca, flow of 2b61ae3
+     - GDS, whole sign-off
+     - +0.051
+     - 0
+     - +0.099
+     - 6,201 (adjusted capacity)
+     - 0
+     - cells 1,038,263
+   * - ``signoff_base.rst``
+     - 5354d5b
+     - GDS, whole sign-off
+     - +0.007
+     - 0
+     - +0.109
+     - 21,532 (adjusted capacity)
+     - 0
+     - cells 1,041,501
