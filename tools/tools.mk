@@ -29,5 +29,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_init -no_splash -exit
 
+# Antenna repair on a routed database: $(call antenna_repair_run,DATABASE,FOLDER).
+# The sign-off's checker judges each round, since the router's own check
+# passed a net that sign-off fails.
+ANTENNA_CHECKER := openroad
+antenna_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LEF=$(SRAM_LEF) \
+	ANTENNA_CHECK="$(ANTENNA_CHECKER) -threads $(THREADS) -no_init -no_splash -exit" \
+	$(pnr_run) flow/antenna_repair.tcl
+
 include tools/equiv.mk
 include tools/dft.mk
+include tools/eco.mk
