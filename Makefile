@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: stepping-b stepping-b-timing ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -94,10 +94,15 @@ grt: cts
 		$(ORFS) do-grt && \
 		$(call save,5_1_grt.odb,grt))
 
-# Detailed route on met1 to met4, and filler cells
+# Detailed route on met1 to met4, filler cells, and diodes on the nets that
+# the sign-off's antenna check fails
+ANTENNA := $(BUILD)/antenna
 route: grt
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_FILES),\
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_FILES) $(SRAM_LEF),\
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		mkdir -p $(ANTENNA) && \
+		$(call antenna_repair_run,$(RESULTS)/5_route.odb,$(ANTENNA)) > $(ANTENNA)/repair.log 2>&1 || { tail -20 $(ANTENNA)/repair.log; exit 1; }; \
+		grep '^antenna_repair:' $(ANTENNA)/repair.log && \
 		$(call save,5_route.odb,route))
 
 # Metal fill, final reports, merged GDS
@@ -107,6 +112,49 @@ final: route
 		cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && \
 		cp $(RESULTS)/6_final.def $(BUILD)/final.def && \
 		cp $(RESULTS)/6_final.gds $(BUILD)/final.gds)
+
+# Stepping B: timing rounds on the routed base at 87.5 MHz
+STEPPING_B := build/stepping_b
+STEPPING_B_PERIOD := 11.428
+STEPPING_B_RESULTS := $(STEPPING_B)/orfs/results/sky130hd/$(TOP)/stepping_b
+STEPPING_B_ROUNDS := 1
+STEPPING_B_LAST := $(STEPPING_B)/round$(lastword $(STEPPING_B_ROUNDS))
+ECO_FILES := eco/round.tcl eco/load.tcl $(CONSTRAINTS) flow/pre_global_route.tcl
+
+# The first round reads the base's sign-off parasitics where a whole sign-off
+# of the base left them, and extracts them otherwise. Parasitics older than
+# the base's DEF belong to an earlier layout and are not read.
+STEPPING_B_SPEF ?= build/signoff_full/parasitics
+
+# One round: $(call stepping_b_round,ROUND,DATABASE,SPEF_FOLDER)
+define stepping_b_round
+	$(call stage,stepping-b-round$(1),$(2) $(ECO_FILES) $(wildcard $(3)/*.spef),\
+		mkdir -p $(STEPPING_B)/round$(1) && \
+		spef=$(3); for corner in ss_100C_1v60 ff_n40C_1v95; do \
+			[ -n "$$spef" ] && [ "$$spef/$$corner.spef" -nt $(BUILD)/final.def ] || spef=; done; \
+		$(call eco_round_run,$(1),$(2),$(STEPPING_B)/round$(1),$$spef,$(STEPPING_B)/base_cells.txt) \
+			> $(STEPPING_B)/round$(1)/round.log 2>&1 || { tail -20 $(STEPPING_B)/round$(1)/round.log; exit 1; }; \
+		grep '^eco:' $(STEPPING_B)/round$(1)/round.log)
+endef
+
+stepping-b: private STAMPS := $(STEPPING_B)/stamps
+stepping-b: final
+	$(call stage,stepping-b-base,$(BUILD)/final.odb,\
+		mkdir -p $(STEPPING_B) && rm -f $(STEPPING_B)/base_cells.txt && \
+		cp $(BUILD)/final.odb $(STEPPING_B)/base.odb)
+	$(call stepping_b_round,1,$(STEPPING_B)/base.odb,$(STEPPING_B_SPEF))
+	$(call stage,stepping-b-gds,$(STEPPING_B_LAST)/eco.def $(STEPPING_B_LAST)/eco.odb,\
+		mkdir -p $(STEPPING_B_RESULTS) $(STEPPING_B)/orfs/logs/sky130hd/$(TOP)/stepping_b && \
+		cp $(STEPPING_B_LAST)/eco.def $(STEPPING_B_RESULTS)/6_final.def && \
+		$(ORFS_ECO) do-gds && \
+		cp $(STEPPING_B_LAST)/eco.odb $(STEPPING_B)/final.odb && \
+		cp $(STEPPING_B_LAST)/eco.def $(STEPPING_B)/final.def && \
+		cp $(STEPPING_B_RESULTS)/6_final.gds $(STEPPING_B)/final.gds)
+
+# Timing groups and the frozen check of the stepping B layout
+stepping-b-timing: stepping-b
+	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) \
+		--only slack,electrical,clocks,sdc,constrained,exceptions,frozen --out build/so_b_timing
 
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def
@@ -144,6 +192,11 @@ early: place
 # Picture of the placement
 picture: place
 	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placement.png SRAM_LEF=$(SRAM_LEF) \
+		$(view_run) scripts/picture.tcl
+
+# Small picture of the routed layout
+picture-routed: final
+	ROUTED=1 DEF=$(BUILD)/final.def IMAGE=$(BUILD)/layout.png SRAM_LEF=$(SRAM_LEF) \
 		$(view_run) scripts/picture.tcl
 
 # Picture of the supply grid around an SRAM

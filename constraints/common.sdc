@@ -39,13 +39,33 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hsel ahb_haddr* ahb_
 set_output_delay {*}$fabric_outside -max 10.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
-# Scan chains, six on the core clock and one on each other clock
-set_input_delay {*}$core_outside 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_output_delay {*}$core_outside 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$exp_outside 10.0 [get_ports {scan_in[6]}]
-set_output_delay {*}$exp_outside 10.0 [get_ports {scan_out[6]}]
-set_input_delay {*}$fabric_outside 10.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric_outside 10.0 [get_ports {scan_out[7]}]
+# Scan chains, six on the core clock and one on each other clock. The
+# tester drives and strobes them 10 ns from the clock while shifting. In
+# functional mode the scan ports carry no function, so they get 40% of their
+# clock, as the frame output does, rather than the tester's budget.
+set scan_core_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
+set scan_core_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+if {$scan_shift} {
+    set_input_delay {*}$core_outside 10.0 [get_ports $scan_core_in]
+    set_input_delay {*}$exp_outside 10.0 [get_ports {scan_in[6]}]
+    set_input_delay {*}$fabric_outside 10.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$core_outside 10.0 [get_ports $scan_core_out]
+    set_output_delay {*}$exp_outside 10.0 [get_ports {scan_out[6]}]
+    set_output_delay {*}$fabric_outside 10.0 [get_ports {scan_out[7]}]
+} else {
+    set_input_delay {*}$core_outside -max $out_delay [get_ports $scan_core_in]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports $scan_core_in]
+    set_input_delay {*}$exp_outside -max [expr {0.4 * [get_property [get_clocks exp_clk] period]}] [get_ports {scan_in[6]}]
+    set_input_delay {*}$exp_outside -min 0.0 [get_ports {scan_in[6]}]
+    set_input_delay {*}$fabric_outside -max [expr {0.4 * [get_property [get_clocks fabric_clk] period]}] [get_ports {scan_in[7]}]
+    set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$core_outside -max $out_delay [get_ports $scan_core_out]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports $scan_core_out]
+    set_output_delay {*}$exp_outside -max [expr {0.4 * [get_property [get_clocks exp_clk] period]}] [get_ports {scan_out[6]}]
+    set_output_delay {*}$exp_outside -min 0.0 [get_ports {scan_out[6]}]
+    set_output_delay {*}$fabric_outside -max [expr {0.4 * [get_property [get_clocks fabric_clk] period]}] [get_ports {scan_out[7]}]
+    set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
+}
 
 # Resets are asserted asynchronously and released through a synchronizer in
 # their own domain, so only the arrival at the first stage is bounded.

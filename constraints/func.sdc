@@ -25,4 +25,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan flops load their functional data in this mode.
 set_case_analysis 0 [get_ports scan_enable]
 
+# Scan port budgets of this mode
+set scan_shift 0
+
 source constraints/common.sdc

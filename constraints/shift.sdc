@@ -19,4 +19,7 @@ set_case_analysis 1 [get_ports scan_enable]
 # the middle of a shift.
 set_case_analysis 1 [get_ports {core_rst_n exp_rst_n fabric_rst_n}]
 
+# Scan port budgets of this mode
+set scan_shift 1
+
 source constraints/common.sdc

@@ -11,10 +11,7 @@
 
 set chains_of_clock {core_clk {0 1 2 3 4 5} exp_clk {6} fabric_clk {7}}
 set band_height 40.0
-set fanout 16
-set trunk_fanout 4
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -169,58 +166,5 @@ dict for {clock chains} $chains_of_clock {
     }
 }
 
-# Buffer tree for the scan enable, from the leaves up, each buffer driving
-# a compact group found by halving the sinks along their wider spread. The
-# trunk buffers drive few loads, since their nets span the die.
-proc groups {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]
-}
-
-set port_net [[$block findBTerm scan_enable] getNet]
-set sinks {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
-    }
-}
-set level 0
-set leaf_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
-set trunk_buffer [$db findMaster sky130_fd_sc_hd__buf_8]
-while {[llength $sinks] > 1} {
-    set drivers {}
-    set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
-    foreach group [groups $sinks [expr {$level == 0 ? $fanout : $trunk_fanout}]] {
-        set index [llength $drivers]
-        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
-        set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-        [$buffer findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach item $group {
-            lassign $item iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        foreach pin {VPWR VPB} { [$buffer findITerm $pin] connect [$block findNet VDD] }
-        foreach pin {VGND VNB} { [$buffer findITerm $pin] connect [$block findNet VSS] }
-        [$buffer findITerm A] connect $port_net
-        lappend drivers [list [$buffer findITerm A] $x $y]
-    }
-    puts "scan_stitch: scan enable level $level, [llength $drivers] buffers"
-    set sinks $drivers
-    incr level
-}
-set_dont_touch [get_cells scan_enable_buffer_*]
+# Buffer the scan enable
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

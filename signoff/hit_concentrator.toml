@@ -22,15 +22,28 @@ sdc = ["constraints/shift.sdc"]
 max_slew_ns = 1.5
 
 # Port budgets of the scan ports, and of the functional ports while shifting.
-# The tester drives and strobes the scan ports 10 ns from the clock in both
-# modes, and the functional budgets stand in shift mode as in func.
+# The tester drives and strobes the scan ports 10 ns from the clock. In
+# functional mode the scan ports have the frame output's share of their
+# clock, and the functional budgets stand in shift mode as in func.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [10.0, 10.0]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [10.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "hit*"
