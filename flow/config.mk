@@ -44,13 +44,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.55
+# Repair aims 20% inside the slew and capacitance limits, since the
+# sign-off's extraction reads long nets heavier than the flow's estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/release_room.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree, with port budgets renewed on the built tree before repair at
 # both corners
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -max_slew 0.18 -max_skew 0.3
+export CTS_ARGS = -max_slew 0.15 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -6,6 +6,12 @@
 # 2.9 mm and broke the slew limit. Static timing holds the enable constant in
 # both modes, so repair never sees these nets, and each is kept short here.
 
+# The enable by default; the hook after global placement builds the scan
+# mode net's tree with the same code
+if {![info exists tree_port]} {
+    set tree_port scan_enable
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +22,7 @@ set trunk_span [expr {800 * $dbu}]
 
 # Group by count alone while the pins are unplaced, since that tree only
 # keeps the enable a light net for the second placement
-set bpin [lindex [[$block findBTerm scan_enable] getBPins] 0]
+set bpin [lindex [[$block findBTerm $tree_port] getBPins] 0]
 set pins_placed [expr {$bpin ne "" && [$bpin getPlacementStatus] ne "NONE"}]
 if {!$pins_placed} {
     set leaf_span [expr {1 << 40}]
@@ -41,7 +47,7 @@ proc groups {items size span least} {
 }
 
 # Collect the enable pins behind any buffers
-set port_net [[$block findBTerm scan_enable] getNet]
+set port_net [[$block findBTerm $tree_port] getNet]
 set sinks {}
 set buffers {}
 set nets [list $port_net]
@@ -71,7 +77,7 @@ foreach inst $buffers {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
-puts "scan_enable_tree: [llength $sinks] pins, [llength $buffers] buffers removed"
+puts "scan_enable_tree: $tree_port: [llength $sinks] pins, [llength $buffers] buffers removed"
 
 # Add levels from the leaves up, each buffer at the centroid of its loads
 set level 0
@@ -83,8 +89,8 @@ while {[llength $sinks] > 1} {
     set shape [expr {$level == 0 ? [list $leaf_fanout $leaf_span 1] : [list $trunk_fanout $trunk_span 2]}]
     foreach group [groups $sinks {*}$shape] {
         set index [llength $drivers]
-        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
-        set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+        set buffer [odb::dbInst_create $block $master "${tree_port}_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "${tree_port}_${level}_$index"]
         [$buffer findITerm X] connect $net
         set sum_x 0
         set sum_y 0
@@ -104,7 +110,7 @@ while {[llength $sinks] > 1} {
         [$buffer findITerm A] connect $port_net
         lappend drivers [list [$buffer findITerm A] $x $y]
     }
-    puts "scan_enable_tree: level $level, [llength $drivers] buffers"
+    puts "scan_enable_tree: $tree_port: level $level, [llength $drivers] buffers"
     set sinks $drivers
     incr level
 }
@@ -115,8 +121,8 @@ if {$pins_placed} {
     set pin_box [$bpin getBBox]
     set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
     set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
-    set buffer [odb::dbInst_create $block $trunk_buffer "scan_enable_buffer_${level}_0"]
-    set net [odb::dbNet_create $block "scan_enable_${level}_0"]
+    set buffer [odb::dbInst_create $block $trunk_buffer "${tree_port}_buffer_${level}_0"]
+    set net [odb::dbNet_create $block "${tree_port}_${level}_0"]
     [$buffer findITerm X] connect $net
     set root [lindex $sinks 0 0]
     $root disconnect
@@ -126,6 +132,6 @@ if {$pins_placed} {
     foreach pin {VPWR VPB} { [$buffer findITerm $pin] connect [$block findNet VDD] }
     foreach pin {VGND VNB} { [$buffer findITerm $pin] connect [$block findNet VSS] }
     [$buffer findITerm A] connect $port_net
-    puts "scan_enable_tree: port buffer at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    puts "scan_enable_tree: $tree_port: port buffer at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
 }
-set_dont_touch [get_cells scan_enable_buffer_*]
+set_dont_touch [get_cells ${tree_port}_buffer_*]
