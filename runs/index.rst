@@ -66,3 +66,21 @@ finished with no violation in both routed runs.
      - 21,532 (adjusted capacity)
      - 0
      - cells 1,041,501
+   * - ``base_closure.rst`` (last layout)
+     - 44dc514
+     - GDS, timing groups of the sign-off
+     - +0.693
+     - 0
+     - +0.080
+     - not read
+     - 0
+     - not read
+   * - ``stepping_b_round1.rst`` (third try)
+     - 44dc514
+     - stepping B GDS, timing groups and frozen check
+     - +0.217
+     - 0
+     - +0.088
+     - not read
+     - 0
+     - 4 instances touched

@@ -1,73 +1,124 @@
 Stepping B, round 1
 ===================
 
-The first timing round of stepping B ran ``eco/round.tcl`` on a copy of the
-routed base (``build/flow/final.odb``) with the core clock at 11.428 ns,
-through ``make stepping-b`` on 4 threads (34 s for the round, 24 s for the
-GDS merge). Timing at the start used the base's sign-off parasitics of each
-corner. Timing at the end, on the rerouted layout, used extraction with the
-flow's rules.
+Round 1 runs ``eco/round.tcl`` on a copy of the routed base
+(``build/flow/final.odb``) with the core clock at 11.428 ns, through
+``make stepping-b`` on 4 threads (under a minute for the round, 28 s for the
+GDS merge). Timing at the end, on the rerouted layout, uses extraction with
+the flow's rules.
 
-At the start the slow corner missed setup on 55 endpoints: the budget's bin
-sums (``u_window_budget.bin_4``), the framer's CRC register, the t0 lookup
-subtraction of the hit pipelines, and every core clock scan port::
+First try, on the base routed at 16:16
+--------------------------------------
+
+Timing at the start used the base's sign-off parasitics. The slow corner
+missed setup on 55 endpoints: the budget's bin sums, the framer's CRC
+register, the t0 lookup subtraction and every core clock scan port::
 
     u_window_budget.bin_4[48]$_DFF_P_/D      13.43   13.90   -0.47 (VIOLATED)
     scan_out[5] (output)                      3.81    4.28   -0.47 (VIOLATED)
-    u_window_budget.bin_4[99]$_DFF_P_/D      13.20   13.64   -0.44 (VIOLATED)
-    scan_out[3] (output)                      3.81    4.24   -0.43 (VIOLATED)
     g_link[2].u_hit_fifo.read_pointer[0]$_DFFE_PP_/SCD
                                              13.07   13.28   -0.20 (VIOLATED)
-    g_link[0].u_hit_pipeline.lookup_time[15]$_DFF_P_/D
-                                             13.37   13.54   -0.17 (VIOLATED)
     u_framer.crc[21]$_DFFE_PP0P_/D           13.28   13.43   -0.16 (VIOLATED)
 
-Setup repair, limited to sizing and buffering with 0.1 ns in hand, met every
-register path by upsizing 115 cells in place (22 full adders of the bin sums,
-inverters and buffers on their select nets, three flops). No buffer was
-added, no cell moved, and hold needed no repair. Detailed routing rewired
-322 nets and ended with no violation.
+Setup repair met every register path by upsizing 115 cells (22 full adders
+of the bin sums, inverters and buffers on their select nets, three flops),
+and 25 of them were placed again a few sites away. Sign-off then failed only
+the scan ports in functional mode::
 
-The scan ports cannot be met by sizing or buffering. The SDC gives them 10 ns
-of the core period in functional mode, which at 11.428 ns leaves 1.08 ns
-less the uncertainty from the mean clock arrival. A scan output is a chain's
-last flop with its port buffer, and the flop's clock-to-output time alone is
-0.89 ns at the slow corner, behind a clock arrival 0.28 ns after the mean.
-A larger flop is slower at this load (-0.62 ns with sedfxtp_2, -0.99 ns with
-sedfxtp_4). A scan input reaches the SCD pin of a flop whose clock arrives
-early, against a setup time of 0.5 to 0.6 ns, and no size of that flop meets
-it (-0.16 ns to -0.14 ns). The repair therefore leaves the scan ports out of
-its setup targets and they keep the base's figures. The base met them at
-11.904 ns by 0.03 ns, so stepping B needs a decision on the functional mode
-budget of these ports, and this round does not close them.
+    setup/func/ss_100C_1v60: -0.231 ns, scan_in[5] to g_link[2].u_hit_fifo.read_pointer[0]$_DFFE_PP_/SCD; 4 of 44674 endpoints miss
+    output_setup/func/ss_100C_1v60: -0.2452 ns, g_link[2].u_hit_fifo.read_data[9]$_DFFE_PP_/Q to scan_out[5]; 5 of 77 endpoints miss
+
+Their 10 ns budgets left 1.08 ns of the period less the clock skew. A scan
+output is a chain's last flop and its port buffer, and the flop's
+clock-to-output time alone is 0.89 ns at the slow corner, while larger flops
+are slower at this load (-0.62 ns with sedfxtp_2, -0.99 ns with sedfxtp_4).
+No size of the first flop of a chain met its scan input either (-0.16 to
+-0.14 ns). The constraints now give the scan ports in functional mode 40% of
+their clock, as the frame output has, and the base was routed again.
+
+Second try, on the base routed again at 17:39
+---------------------------------------------
+
+The sign-off parasitics were older than this base, so the round extracted
+them. Five register paths missed setup at the slow corner, the worst the t0
+lookup of link 1, and three scan inputs missed hold at the fast corner under
+their new minimum delay of 0::
+
+    g_link[1].u_hit_pipeline.lookup_time[15]$_DFF_P_/D               -0.185 (setup, ss)
+    g_link[1].u_hit_fifo.u_sync_write_pointer.stage_q[4]$_DFF_P_/SCD   -0.073 (hold, ff)
+
+Setup repair upsized 8 cells, and hold repair resized 5 and added 7 hold
+buffers on the scan input nets. Two resized port buffers (``input933``,
+``input934``) were placed again beside their old places and are listed under
+``except`` in the frozen table. Detailed routing rewired 50 nets and left no
+violation.
+
+Sign-off of the timing groups and the frozen check (``build/so_b_timing``)
+passed slack at both corners (setup +0.187 ns, hold +0.023 ns), clocks,
+sdc, constrained, exceptions and frozen (logic, pins, outline, placement with
+the two listed cells, clock tree). It failed the electrical check on the
+scan enable nets, which the rounds do not touch::
+
+    slew/func/ss_100C_1v60: 32 pins over; worst g_link[2].u_readout.capture[13]$_DFF_P_/SCE 2.281 ns (at most 1.5)
+    slew/shift/ss_100C_1v60: 32 pins over; same pins
+
+The base's own sign-off of 16:16 failed the same check on the scan enable
+buffers (6 pins, worst 2.079 ns), so the slew belongs to the base's scan
+enable tree. The bench, equivalence and layout checks of stepping B were
+not run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base at 11.428 ns (sign-off parasitics)
-     - Round 1 (extracted, flow's rules)
-   * - ss setup WNS, all endpoints (ns)
-     - -0.470
-     - -0.445 (scan_out[5])
-   * - ss setup WNS, register endpoints (ns)
-     - -0.470
-     - +0.04 (u_framer.crc[6])
+     - Base at 11.428 ns
+     - Round 1
+   * - ss setup WNS (ns)
+     - -0.185
+     - +0.217
    * - ss setup TNS (ns)
-     - -8.891
-     - -1.936, scan ports only
+     - -0.490
+     - 0
    * - ss hold WNS (ns)
-     - +0.437
-     - +0.447
+     - +0.003
+     - +0.335
    * - ff setup WNS (ns)
-     - +0.570
-     - +0.559
+     - +4.286
+     - +4.286
    * - ff hold WNS (ns)
-     - +0.117
-     - +0.130
+     - -0.073
+     - +0.043
    * - Cells touched since the base
      - 0
-     - 115 resized of 84,645 without taps (0.14%)
+     - 19 of 86,019 without taps (0.02%): 7 added, 12 resized, 2 of them moved
    * - Router violations
      - 0
      - 0
+
+Third try, on the last base (commit 44dc514)
+--------------------------------------------
+
+The base of commit 44dc514 already met 11.428 ns at the slow corner by the
+flow's extraction (+0.291 ns) and missed nothing, so the round added four
+hold buffers at the fast corner and resized nothing. It touched 4 of 86,116
+instances (0.005%, against the limit of 3%). The sign-off's timing groups and
+frozen check (``build/so_b_timing``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack at 11.428 ns, both corners, both modes
+     - pass, setup +0.217 ns, hold +0.088 ns
+   * - frozen (logic, pins, outline, placement, clock tree)
+     - pass
+   * - antenna, sdc, constrained, exceptions
+     - pass
+   * - electrical
+     - fail, the base's 10 slew pins, worst ``_074325_/A2 1.972 ns``
+   * - clocks
+     - fail, the base's 37 clock pins at up to 151.65 ps
+
+The bench, equivalence, layout, DRC and LVS checks of stepping B were not
+run, so stepping B is not signed off.
