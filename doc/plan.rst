@@ -867,16 +867,17 @@ rows and sites.
      - 815,834 um\ :sup:`2`
    * - SRAM area A\ :sub:`sram`
      - 1,525,700 um\ :sup:`2`
-   * - Die
+   * - Die, from the first synthesis
      - 2766.24 x 1844.16 um
-   * - Core (extent of the rows)
-     - 2745.74 x 1822.40 um
+   * - Die and core, from the synthesis aimed at 11.428 ns (71,824 cells)
+     - 2770.32 x 1846.88 um and 2749.88 x 1825.12 um
    * - Utilization with taps and SRAMs at the floorplan
-     - 47.92%
-   * - Cells after placement, repair and clock trees
-     - 84,255 cells of 1,038,263 um\ :sup:`2`, taps and fill not counted
+     - 47.92% and 47.82%
+   * - Cells after placement, repair and clock trees (whole sign-off of the
+       routed base)
+     - 84,637 cells of 1,041,501 um\ :sup:`2`, taps and fill not counted
    * - Utilization at sign-off, with taps and SRAMs
-     - 52.4%
+     - 52.3%
 
 Regions
 ~~~~~~~
