@@ -96,3 +96,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_frame_hits"
 min = 60
+
+# outline at 48% starting utilization, 1.5:1 (2770.32 x 1846.88 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5117000
