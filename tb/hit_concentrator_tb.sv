@@ -1334,6 +1334,95 @@ module hit_concentrator_tb;
     check_counters(8'hFF);
   endtask
 
+  // Compare the time syncs that the model took and ignored with what a phase meant to send
+  int syncs_taken_before = 0;
+  int syncs_ignored_before = 0;
+
+  task automatic check_syncs(input string phase, input int taken, input int ignored);
+    int taken_now;
+    int ignored_now;
+    taken_now = model.accepted_syncs - syncs_taken_before;
+    ignored_now = model.ignored_syncs - syncs_ignored_before;
+    $display("[%0t] %s: %0d time syncs taken, %0d ignored", $time, phase, taken_now, ignored_now);
+    if (taken < 0 && (taken_now == 0 || ignored_now == 0))
+      fail($sformatf("%s took %0d time syncs and ignored %0d, meant some of each", phase, taken_now, ignored_now));
+    if (taken >= 0 && (taken_now != taken || ignored_now != ignored))
+      fail($sformatf("%s meant %0d time syncs taken and %0d ignored", phase, taken, ignored));
+    syncs_taken_before = model.accepted_syncs;
+    syncs_ignored_before = model.ignored_syncs;
+  endtask
+
+  // Time syncs closer than the spacing rule, many of them during the drain after a window open
+  task automatic test_sync_breach();
+    int first;
+    start_up();
+    clean_traffic();
+    previous_percent = 25;
+    early_percent = 3;
+    late_percent = 3;
+    parity_percent = 2;
+    channel_error_percent = 2;
+    set_rates(20, 60);
+    traffic = TRAFFIC_RANDOM;
+    wait_windows(6);
+    check_syncs("start-up", 1, 0);
+
+    $display("[%0t] time sync on every tick from 1 to 11", $time);
+    wait_tick(20);
+    for (int tick = 1; tick < 12; tick++)
+      plan_sync(tick_cycle(1, tick));
+    wait_windows(2);
+    check_syncs("ticks 1 to 11", 0, 11);
+
+    // Tick 12 falls in the drain of the open at tick 0, and ticks 3 to 11 after it in the drain of its own resync
+    $display("[%0t] time sync on tick 12, then from tick 3 to tick 12 of the window it opens", $time);
+    wait_tick(2);
+    first = tick_cycle(0, 12);
+    plan_sync(first);
+    for (int tick = 3; tick <= 12; tick++)
+      plan_sync(first + tick);
+    wait_exp(first + 16 - exp_cycle);
+    check_syncs("tick 12 and the drain after it", 2, 9);
+    wait_windows(6);
+
+    $display("[%0t] time sync on one tick in six at random, for eight windows", $time);
+    wait_tick(2);
+    first = exp_cycle + 2;
+    for (int cycle = first; cycle < first + 8 * WINDOW_TICKS; cycle++)
+      if (random_range(0, 5) == 0)
+        plan_sync(cycle);
+    wait_exp(first + 8 * WINDOW_TICKS - exp_cycle);
+    check_syncs("random time syncs", -1, -1);
+    wait_windows(6);
+
+    $display("[%0t] full load, then time syncs on tick 12 and 12 ticks later", $time);
+    traffic = TRAFFIC_FULL;
+    wait_windows(3);
+    wait_tick(2);
+    first = tick_cycle(0, 12);
+    plan_sync(first);
+    plan_sync(first + 12);
+    wait_exp(first + 14 - exp_cycle);
+    check_syncs("two under full load", 2, 0);
+    wait_windows(2);
+    drain();
+    check_counters(8'hFF);
+
+    // Five opens 12 ticks apart behind full frames
+    $display("[%0t] full load, then time sync held for 50 ticks from tick 12", $time);
+    traffic = TRAFFIC_FULL;
+    wait_windows(6);
+    wait_tick(2);
+    first = tick_cycle(0, 12);
+    for (int tick = 0; tick < 50; tick++)
+      plan_sync(first + tick);
+    wait_exp(first + 52 - exp_cycle);
+    check_syncs("level of 50 ticks", 5, 45);
+    wait_windows(6);
+    drain();
+    check_counters(8'hFF);
+  endtask
+
   // Bin overflow and duplicate channels, with hits of three live windows on one channel
   task automatic test_overflow();
     start_up();
@@ -1802,6 +1891,7 @@ module hit_concentrator_tb;
       "reset_alone": test_reset_alone();
       "reset_min": test_reset_min();
       "time_sync": test_time_sync();
+      "sync_breach": test_sync_breach();
       "overflow": test_overflow();
       "budget": test_budget();
       "one_link": test_one_link();
