@@ -156,7 +156,7 @@ Time sync
 = 1 is accepted when it falls on tick 0 or on ticks 12 to 31, counting from
 the last window open, and is ignored on ticks 1 to 11. An accepted sample is
 tick 0 of window 0, and the hits sampled at the same edge belong to it. A
-pulse of 1 to 12 ticks therefore acts once. Ignored time syncs are not
+pulse of 1 to 12 ticks therefore acts at most once. Ignored time syncs are not
 counted in any register.
 
 Every accepted time sync is a resync. So are the release of the ``exp_clk``
