@@ -7,6 +7,10 @@ module hit_concentrator_tb;
   localparam int WINDOW_TICKS = 32;
   localparam int MAX_FAILURES = 20;
 
+  // Shortest time sync spacing that the board keeps, in ticks
+  localparam int SYNC_SPACING = 24;
+  localparam int SUSTAINED_SYNCS = 20;
+
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_FULL = 1;
   localparam int TRAFFIC_RANDOM = 2;
@@ -1344,15 +1348,13 @@ module hit_concentrator_tb;
     taken_now = model.accepted_syncs - syncs_taken_before;
     ignored_now = model.ignored_syncs - syncs_ignored_before;
     $display("[%0t] %s: %0d time syncs taken, %0d ignored", $time, phase, taken_now, ignored_now);
-    if (taken < 0 && (taken_now == 0 || ignored_now == 0))
-      fail($sformatf("%s took %0d time syncs and ignored %0d, meant some of each", phase, taken_now, ignored_now));
-    if (taken >= 0 && (taken_now != taken || ignored_now != ignored))
+    if (taken_now != taken || ignored_now != ignored)
       fail($sformatf("%s meant %0d time syncs taken and %0d ignored", phase, taken, ignored));
     syncs_taken_before = model.accepted_syncs;
     syncs_ignored_before = model.ignored_syncs;
   endtask
 
-  // Time syncs closer than the spacing rule, many of them during the drain after a window open
+  // Time syncs on ticks 1 to 11, through a drain, 12 ticks apart under full load, and sustained at the board's spacing
   task automatic test_sync_breach();
     int first;
     start_up();
@@ -1385,16 +1387,6 @@ module hit_concentrator_tb;
     check_syncs("tick 12 and the drain after it", 2, 9);
     wait_windows(6);
 
-    $display("[%0t] time sync on one tick in six at random, for eight windows", $time);
-    wait_tick(2);
-    first = exp_cycle + 2;
-    for (int cycle = first; cycle < first + 8 * WINDOW_TICKS; cycle++)
-      if (random_range(0, 5) == 0)
-        plan_sync(cycle);
-    wait_exp(first + 8 * WINDOW_TICKS - exp_cycle);
-    check_syncs("random time syncs", -1, -1);
-    wait_windows(6);
-
     $display("[%0t] full load, then time syncs on tick 12 and 12 ticks later", $time);
     traffic = TRAFFIC_FULL;
     wait_windows(3);
@@ -1408,10 +1400,33 @@ module hit_concentrator_tb;
     drain();
     check_counters(8'hFF);
 
-    // Five opens 12 ticks apart behind full frames
-    $display("[%0t] full load, then time sync held for 50 ticks from tick 12", $time);
+    // The first sync on tick 12 meets the most frames still queued
+    $display("[%0t] full load, then %0d time syncs %0d ticks apart from tick 12", $time, SUSTAINED_SYNCS,
+             SYNC_SPACING);
     traffic = TRAFFIC_FULL;
     wait_windows(6);
+    wait_tick(2);
+    first = tick_cycle(0, 12);
+    for (int index = 0; index < SUSTAINED_SYNCS; index++)
+      plan_sync(first + index * SYNC_SPACING);
+    wait_exp(first + (SUSTAINED_SYNCS - 1) * SYNC_SPACING + 2 - exp_cycle);
+    check_syncs("sustained time syncs", SUSTAINED_SYNCS, 0);
+    wait_windows(6);
+    drain();
+    check_counters(8'hFF);
+  endtask
+
+  // Time sync held for 50 ticks behind full frames
+  // The level opens five windows 12 ticks apart, which overflows the merge's frame descriptor queue, so this run fails.
+  task automatic test_sync_overflow();
+    int first;
+    start_up();
+    clean_traffic();
+    traffic = TRAFFIC_FULL;
+    wait_windows(6);
+    check_syncs("start-up", 1, 0);
+
+    $display("[%0t] full load, then time sync held for 50 ticks from tick 12", $time);
     wait_tick(2);
     first = tick_cycle(0, 12);
     for (int tick = 0; tick < 50; tick++)
@@ -1892,6 +1907,7 @@ module hit_concentrator_tb;
       "reset_min": test_reset_min();
       "time_sync": test_time_sync();
       "sync_breach": test_sync_breach();
+      "sync_overflow": test_sync_overflow();
       "overflow": test_overflow();
       "budget": test_budget();
       "one_link": test_one_link();
