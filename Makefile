@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: stepping-b stepping-b-timing ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: stepping-b stepping-b-timing ci sync-overflow views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -284,6 +284,28 @@ targets-selftest:
 		$(call database_case_run,tests/cases/targets/late_output_bit.tcl,$(BUILD)/final.odb,$(DFT)/targets_case/spoiled.odb) && \
 		$(call targets_run,$(DFT)/targets_case/spoiled.odb),\
 		$(DFT)/targets_case/targets.log,^check_targets: FAIL)
+
+# Testbench runs outside the sign-off list. Each keeps its log under
+# build/bench, shows the bench's progress as it runs, and passes only on a
+# zero exit with BENCH PASS in the log.
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+define bench_check
+	@mkdir -p $(dir $(3)); start=$$(date +%s); \
+	{ ( $(2) ) 2>&1; echo $$? > $(3).status; } | tee $(3) | grep --line-buffered -E '^(test |\[|BENCH|ERROR)' ; \
+	if [ "$$(cat $(3).status)" = 0 ] && grep -q '^BENCH PASS' $(3); then \
+		echo "$(1): PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "$(1): FAIL in $$(( $$(date +%s) - start )) s, log in $(strip $(3))"; exit 1; \
+	fi
+endef
+
+# Time sync held for 50 ticks behind full frames. The frozen RTL overflows
+# the merge's frame descriptor queue here and corrupts one frame, so this
+# run fails and is listed in signoff/pending.
+sync-overflow:
+	$(call bench_check,sync-overflow,\
+		$(call bench_run,$(RTL_FILES) $(BENCH_FILES),+test=sync_overflow),\
+		build/bench/sync_overflow.log)
 
 clean-flow:
 	rm -rf $(BUILD)
