@@ -152,18 +152,48 @@ and is split into the window ``corrected[15:10]``, the drift-time bin
 Time sync
 ~~~~~~~~~
 
-``time_sync`` is sampled together with the hits. A sample with ``time_sync``
-= 1 is accepted when it falls on tick 0 or on ticks 12 to 31, counting from
-the last window open, and is ignored on ticks 1 to 11. An accepted sample is
-tick 0 of window 0, and the hits sampled at the same edge belong to it. A
-pulse of 1 to 12 ticks therefore acts at most once. Ignored time syncs are not
-counted in any register.
+``time_sync`` is sampled together with the hits. Your board must send each
+time sync as a pulse of 1 to 12 ticks, and must leave at least 24 ticks
+(567 ns) from the last tick of one pulse to the first tick of the next.
+
+A sample with ``time_sync`` = 1 is accepted when it falls on tick 0 or on
+ticks 12 to 31, counting from the last window open, and is ignored on ticks 1
+to 11. An accepted sample is tick 0 of window 0, and the hits sampled at the
+same edge belong to it. A pulse of 1 to 12 ticks therefore acts at most once.
+Ignored time syncs are not counted in any register.
 
 Every accepted time sync is a resync. So are the release of the ``exp_clk``
 reset and the end of a ``core_clk`` reset. The window that opens with a
 resync and the next three windows are blank. Their hits are counted as CLOSED,
 and their frames carry no hits. A time sync during blank windows starts a new
 count of four.
+
+Time syncs closer than 24 ticks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A board that breaks the spacing rule gets the same acceptance as above. Each
+sample with ``time_sync`` = 1 on ticks 1 to 11 after a window open is ignored
+and counted nowhere, and each one on tick 12 or later is taken as a resync, so
+a level held for more than 12 ticks opens a window every 12 ticks. A time sync
+taken while the core is still closing the windows of the previous open is
+handled after that close, so the frame of the previous close goes out first.
+
+The block has a known defect here. Accepted time syncs 12 to 17 ticks apart,
+while frames of loaded windows are waiting to be sent, can overflow the
+four-entry frame descriptor queue of the merge. Five time syncs 12 ticks apart
+behind full frames, or ``time_sync`` held at 1 for 49 ticks or more, overflow
+it at the fifth window open. At 12 to 14 ticks one frame can then be
+corrupted, as follows.
+
+* Its header is that of a blank resync window (window 0, first and blank bits
+  set, hit count 0), and up to 64 hit words of a loaded window follow it.
+* Its trailer has every budget flag set and 0 hits stored.
+* The BUDGET counter of every link ends 115 to 122 too high.
+
+The frames before and after it are correct, and the block recovers without a
+reset. The queue can also overflow at 15 to 17 ticks, with no effect known at
+the ports. Below 24 ticks, while frames of loaded windows are waiting, the
+frame contents and counters are therefore not specified.
 
 Hit acceptance
 ~~~~~~~~~~~~~~
