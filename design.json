@@ -69,10 +69,10 @@
   "plusargs": [
    "+test=workload",
    "+test=random +seed=1",
-   "+test=random +seed=2",
    "+test=reset_alone",
    "+test=reset_min",
    "+test=time_sync",
+   "+test=sync_breach",
    "+test=overflow",
    "+test=budget",
    "+test=one_link",
