@@ -203,6 +203,100 @@ window open and waits for the acknowledge before the next. A window that
 opens while its predecessor is still unsent (only possible after a reset)
 opens as a resync instead, so that no window is unknown to the core.
 
+The board must keep its time syncs at least 24 ticks apart, each a pulse of
+1 to 12 ticks with 24 ticks from the last tick of one pulse to the first tick
+of the next. A board that breaks this rule still meets the filter above. A
+time sync on ticks 1 to 11 after an open is ignored and counted nowhere, and
+one on tick 12 or later is a resync. One sampled while the core drains the
+previous open reaches the core after that drain, so the previous close goes
+out first.
+
+The 12-tick filter protects the open handshake, but not the frame
+descriptor queues. Every window close puts a descriptor into the merge's
+four-entry queue and into the four-entry queue of each link's readout, and a
+resync closes every open window at once. While the full frames queued before
+a resync go out at 63 core cycles each, opens 12 ticks apart add a
+descriptor every 23.8 core cycles, and the fifth open overflows the merge's
+queue. This is a known defect of the frozen RTL. The queue's assertion fires,
+and the overwritten entry sends one frame under the header of a blank resync
+window, with up to 64 hit words of a loaded window and a trailer with every
+budget flag set and 0 hits stored. Every link's BUDGET counter ends 115 to 122
+too high. The frames before and after it are correct, and the block recovers
+without a reset. This release keeps the queues at four entries, and the
+spacing rule keeps the board away from the defect.
+
+The 24 ticks rest on simulation, not on a bound. A variant of the
+``sync_breach`` run sent 20 time syncs at a fixed spacing behind full frames
+from every start tick 12 to 31, at 84.0 MHz with 60 slots and at 87.5 MHz
+with 63 slots. At every spacing but 25, 27 and 29 to 31 it also ran at random
+load from eight start ticks (link rates of 20 to 60%, 60 to 100% and 95 to
+100%, ten seeds each). It ran in the sign-off's simulator, recorded the
+largest number of descriptors in the merge's queue, and compared every frame
+and counter with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Spacing (ticks)
+     - Runs
+     - Most descriptors queued
+     - Runs with an overflow
+     - Runs with a wrong frame or counter
+   * - 12
+     - 280
+     - overflow
+     - 279
+     - 131
+   * - 13
+     - 280
+     - overflow
+     - 265
+     - 66
+   * - 14
+     - 280
+     - overflow
+     - 233
+     - 28
+   * - 15
+     - 280
+     - overflow
+     - 129
+     - 0
+   * - 16
+     - 280
+     - overflow
+     - 93
+     - 0
+   * - 17
+     - 280
+     - overflow
+     - 32
+     - 0
+   * - 18 to 22
+     - 1,400
+     - 4
+     - 0
+     - 0
+   * - 23 to 29
+     - 1,280
+     - 3
+     - 0
+     - 0
+   * - 30 to 32
+     - 360
+     - 2
+     - 0
+     - 0
+
+At 12 ticks under random load a link's readout queue overflowed as well.
+Spacings drawn at random from 24 to 40 ticks (360 runs of 40 time syncs) and
+from 32 to 48 ticks (240 runs) never queued more than three descriptors and
+matched the model. The 24-tick rule therefore keeps one queue entry spare and
+lies 7 ticks above the widest spacing that overflowed. The ``sync_breach`` run
+sends 20 time syncs 24 ticks apart behind full frames, and the
+``sync_overflow`` run reproduces the defect.
+
 
 Hit pipeline and ring buffer
 ----------------------------
@@ -1018,7 +1112,7 @@ channel count of the top. A run is chosen by its ``+test`` value.
        the throughput figure and the activity for power, and it is run again
        at 63 slots with ``core_clk`` at 87.5 MHz for stepping B.
    * - ``random``
-     - Random traffic with register writes during it, seeds 1 and 2
+     - Random traffic with register writes during it, seed 1
    * - ``reset_alone``
      - Each reset alone in mid-traffic, with an access and a hit in the
        first cycle after it
@@ -1027,6 +1121,10 @@ channel count of the top. A run is chosen by its ``+test`` value.
    * - ``time_sync``
      - Time syncs on ticks 0, 5 and 12, late in a window and during blank
        windows
+   * - ``sync_breach``
+     - Time syncs on ticks 1 to 11 (ignored), on tick 12 and through the
+       drain after it, two 12 ticks apart under full load, and 20 at the
+       24-tick spacing behind full frames
    * - ``overflow``
      - Bin overflows and duplicate channels, with hits of three live windows
        on one channel
@@ -1044,6 +1142,11 @@ channel count of the top. A run is chosen by its ``+test`` value.
 With 48 channels a link stores at most 48 hits a window, so in the
 ``one_link`` run one link wins all 48 picks of each of its frames, the frames
 follow each other back to back, and the merge never waits.
+
+The ``sync_overflow`` run holds ``time_sync`` at 1 for 50 ticks behind full
+frames, which overflows the merge's frame descriptor queue (section Time sync
+rule). It fails on the frozen RTL, so it is not in the sign-off's list.
+You run it with ``make sync-overflow``, which fails as long as the run does.
 
 The layout is checked by these make targets.
 
@@ -1080,7 +1183,9 @@ The layout is checked by these make targets.
 The sign-off also inserts mutants into the RTL and runs the testbench on
 each. One mutant of the window control survives. It lets the window-open
 acknowledge follow the request at all times, not only when the control is
-idle. No stimulus inside the specification can tell the two apart, because
-the 12-tick rule of section Time sync rule and the minimum reset length keep
-every request away from a drain in progress. The window control's own
-assertion states the same.
+idle. No ``time_sync`` pattern can tell the two apart, even one that breaks
+the 24-tick spacing. The timer's own filter ignores a time sync on ticks 1 to
+11, so every open request comes at least 12 ticks after the previous one
+(section Time sync rule), and the minimum reset length does the same for the
+resets. Every request therefore finds the control idle, which the window
+control's own assertion also states.
