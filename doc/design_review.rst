@@ -46,7 +46,7 @@ named by their ``+test`` value, and layout checks by their make target.
      - Every pair compared on the heads after the edge, from registered
        inputs.
      - fixed
-     - ``first_entries``, ``random`` (seeds 1 and 2)
+     - ``first_entries``, ``random``
    * - R4
      - Link 4 moves from class 1 to class 0 before window N is read, and the
        frame holds 70 hits.
@@ -54,7 +54,7 @@ named by their ``+test`` value, and layout checks by their make target.
      - SLOTS and CLASS latched at each close, a write taking effect at the
        next close.
      - fixed
-     - ``budget``, ``random`` (seeds 1 and 2)
+     - ``budget``, ``random``
    * - R5
      - Time sync at tick 10 of window 37. The Gray-coded window number jumps
        and window 26 can be sampled, and windows 36 and 37 never close.
@@ -94,7 +94,7 @@ named by their ``+test`` value, and layout checks by their make target.
      - Each hit tagged at capture and judged against its tag, a fixed drain
        time D before each close.
      - fixed
-     - ``random`` (seeds 1 and 2)
+     - ``random``
    * - R10
      - 11.905 ns is longer than the 84.0 MHz period and 11.429 ns longer
        than the 87.5 MHz period.
@@ -111,7 +111,7 @@ named by their ``+test`` value, and layout checks by their make target.
      - One seen bitmap per ring quarter, the quarter taken from the tag's
        2-bit sequence.
      - fixed
-     - ``workload``, ``random`` (seeds 1 and 2)
+     - ``workload``, ``random``
    * - S2
      - 60 slots, link 0 in class 0 with hits in bins 0 to 19, links 1 to 7
        in class 1 in every bin, R = 40 and B = 5. Ending the frame when R
@@ -137,7 +137,7 @@ named by their ``+test`` value, and layout checks by their make target.
      - Time sync accepted only on tick 0 and ticks 12 to 31, and four blank
        windows after every resync.
      - fixed
-     - ``time_sync``
+     - ``time_sync``, ``sync_breach``
    * - S5
      - An offset wraps a hit of the first window after a resync into window
        63, a previous window that was never opened, and it is accepted.
