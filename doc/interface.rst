@@ -188,7 +188,8 @@ corrupted, as follows.
 * Its header is that of a blank resync window (window 0, first and blank bits
   set, hit count 0), and up to 64 hit words of a loaded window follow it.
 * Its trailer has every budget flag set and 0 hits stored.
-* The BUDGET counter of every link ends 115 to 122 too high.
+* The BUDGET counters end 107 to 127 too high, on all eight links when the
+  frames are full.
 
 The frames before and after it are correct, and the block recovers without a
 reset. The queue can also overflow at 15 to 17 ticks, with no effect known at

@@ -220,7 +220,7 @@ descriptor every 23.8 core cycles, and the fifth open overflows the merge's
 queue. This is a known defect of the frozen RTL. The queue's assertion fires,
 and the overwritten entry sends one frame under the header of a blank resync
 window, with up to 64 hit words of a loaded window and a trailer with every
-budget flag set and 0 hits stored. Every link's BUDGET counter ends 115 to 122
+budget flag set and 0 hits stored. The links' BUDGET counters end 107 to 127
 too high. The frames before and after it are correct, and the block recovers
 without a reset. This release keeps the queues at four entries, and the
 spacing rule keeps the board away from the defect.
