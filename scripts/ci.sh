@@ -26,7 +26,7 @@ step() {
 }
 
 # Function checks of the sign-off
-step signoff_function signoff run signoff/hit_concentrator.toml --only lock,design,bench,mutants
+step signoff_function signoff run signoff/hit_concentrator.toml --only lock,design,bench,mutants,coverage
 
 # Flow through global placement, its checks and their self-tests
 step flow make ci-flow
