@@ -40,3 +40,4 @@ antenna_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LEF=$(SRAM_LEF) \
 include tools/equiv.mk
 include tools/dft.mk
 include tools/eco.mk
+include tools/handoff.mk
