@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: stepping-b stepping-b-timing ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -155,6 +155,78 @@ stepping-b: final
 stepping-b-timing: stepping-b
 	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) \
 		--only slack,electrical,clocks,sdc,constrained,exceptions,frozen --out build/so_b_timing
+
+# Hand-off views of each revision, each read back by the tool that consumes it
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(CONSTRAINTS) $(SRAM_LIB) tools/handoff.mk \
+	scripts/handoff_layout.tcl scripts/handoff_corner.tcl scripts/handoff_sdc.tcl
+BASE_PERIOD := 11.904
+
+# One read-back with its result lines: $(call handoff_read_step,NAME,FOLDER,COMMAND)
+handoff_read_step = { step_start=$$(date +%s); ( $(3) ) > $(2)/logs/read_$(1).log 2>&1; status=$$?; \
+	grep '^handoff_read:' $(2)/logs/read_$(1).log; \
+	echo "handoff: read $(1) in $$(( $$(date +%s) - step_start )) s"; \
+	[ $$status = 0 ] || { echo "handoff: read $(1) failed, log in $(2)/logs/read_$(1).log"; false; }; }
+
+# Every view of one revision read back: $(call handoff_read_back,FOLDER)
+handoff_read_back = mkdir -p $(1)/logs && \
+	$(call handoff_read_step,gds,$(1),$(call handoff_read_gds_run,$(1)/$(TOP).gds)) && \
+	$(call handoff_read_step,abstract,$(1),$(call handoff_read_layout_run,$(1),$(TOP).pg.v,$(TOP).lef)) && \
+	$(call handoff_read_step,netlist,$(1),$(call handoff_read_layout_run,$(1),$(TOP).v)) && \
+	$(call handoff_read_step,timing,$(1),$(call handoff_read_timing_run,$(1))) \
+	$(foreach mode,$(HANDOFF_MODES),&& $(call handoff_read_step,$(mode),$(1),$(call handoff_read_sdc_run,$(1),$(mode))))
+
+# Views of one revision from the database and GDS of its build folder:
+# $(call handoff_views,NAME,SOURCE,PERIOD)
+define handoff_views
+	@test -s $(2)/final.odb && test -s $(2)/final.gds || { echo "handoff: no final.odb and final.gds in $(2)"; exit 1; }
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$(call stage,handoff-$(1)-gds,$(2)/final.gds,\
+		cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds)
+	$(call stage,handoff-$(1)-layout,$(2)/final.odb $(HANDOFF_FILES),\
+		$(call handoff_layout_run,$(2)/final.odb,$(HANDOFF)/$(1)) > $(HANDOFF)/$(1)/logs/layout.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$(1)/logs/layout.log; exit 1; }; \
+		grep '^handoff_layout:' $(HANDOFF)/$(1)/logs/layout.log)
+	$(call stage,handoff-$(1)-timing,$(2)/final.odb $(HANDOFF_FILES),\
+		for corner in $(HANDOFF_CORNERS); do \
+			start=$$(date +%s); \
+			$(call handoff_corner_run,$(2)/final.odb,$(HANDOFF)/$(1),$$corner,$(3)) > $(HANDOFF)/$(1)/logs/$$corner.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/$(1)/logs/$$corner.log; exit 1; }; \
+			grep '^handoff_corner:' $(HANDOFF)/$(1)/logs/$$corner.log; \
+			echo "handoff: $$corner in $$(( $$(date +%s) - start )) s"; \
+		done,\
+		core period $(3))
+	$(call stage,handoff-$(1)-sdc,$(2)/final.odb $(HANDOFF_FILES),\
+		for mode in $(HANDOFF_MODES); do \
+			$(call handoff_sdc_run,$(2)/final.odb,$(HANDOFF)/$(1),$$mode,$(3)) > $(HANDOFF)/$(1)/logs/$$mode.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/$(1)/logs/$$mode.log; exit 1; }; \
+			grep '^handoff_sdc:' $(HANDOFF)/$(1)/logs/$$mode.log; \
+		done,\
+		core period $(3))
+	@start=$$(date +%s); $(call handoff_read_back,$(HANDOFF)/$(1)) || exit 1; \
+		echo "handoff: $(1) views read back in $$(( $$(date +%s) - start )) s"; \
+		cd $(HANDOFF)/$(1) && for view in *.gds *.lef *.lib *.v *.spef *.sdc; do \
+			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
+endef
+
+handoff: handoff-base handoff-stepping-b
+
+handoff-base: private STAMPS := $(HANDOFF)/stamps
+handoff-base: final
+	$(call handoff_views,base,$(BUILD),$(BASE_PERIOD))
+
+handoff-stepping-b: private STAMPS := $(HANDOFF)/stamps
+handoff-stepping-b: stepping-b
+	$(call handoff_views,stepping_b,$(STEPPING_B),$(STEPPING_B_PERIOD))
+
+# A truncated timing model must fail the read-back
+handoff-selftest:
+	$(call dft_expect_failure,handoff-selftest,\
+		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/base $(HANDOFF)/selftest ss_100C_1v60 && \
+		$(call handoff_read_back,$(HANDOFF)/selftest),\
+		$(HANDOFF)/selftest.log,^handoff_read: FAIL ss_100C_1v60 timing model unreadable)
 
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def
