@@ -1,0 +1,362 @@
+Hit concentrator integration notes
+==================================
+
+The hit concentrator core is one flat hard block (``hit_concentrator``) in
+sky130A with the ``sky130_fd_sc_hd`` cells and eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. The die is a 2770.32 x
+1846.88 um rectangle with signal pins on all four edges, one supply domain
+(``VDD`` and ``VSS``) and three asynchronous clocks. You place it inside the
+pad ring with the hit link receivers to the west and south, the serializer
+to the east, and the AHB-Lite bridge, time sync, clocks, resets and test
+controls to the north. The behaviour at the ports and registers is given in
+the hit concentrator interface specification, and the design behind it in
+the hit concentrator plan.
+
+The figures in these notes come from the runs below, each named by the
+commit whose layout it measured. The release sign-off of both revisions has
+not been run yet, so its figures are left open in the tables.
+
+============================  =======  ======================================
+Run                           Commit   What it measured
+============================  =======  ======================================
+Whole sign-off of the base    5354d5b  every check of the sign-off on the
+                                       routed base, with the scan flush
+                                       (record Whole sign-off of the routed
+                                       base)
+Base closure, layout 6        44dc514  the sign-off's timing groups on the
+                                       last base layout (record Closing the
+                                       misses of the base after its whole
+                                       sign-off)
+Stepping B round 1            44dc514  the timing groups and frozen check of
+                                       stepping B on that base, third try
+                                       (record Stepping B, round 1)
+============================  =======  ======================================
+
+Figures that rest on the SRAM's typical-only view are estimates. This holds
+for the power and IR drop figures, and for every timing arc through an SRAM,
+because the SRAM's delays at the slow and fast corners are its typical
+delays derated by 10%.
+
+
+Revisions and hand-off views
+----------------------------
+
+Two revisions are delivered. They share the function, the floorplan, the
+SRAM placement, the pins, the power grid and the clock tree, so one chip
+floorplan serves both. Stepping B is the routed base after timing ECO rounds
+of cell resizing and buffer insertion, which may touch at most 3% of the
+base instances, and its frozen check compares pins, outline, placement and
+clock tree with the base. The latest slacks are those of the base closure
+and of stepping B round 1.
+
+==========================  ======================  ========================
+Item                        Base                    Stepping B
+==========================  ======================  ========================
+Core clock                  84.0 MHz (11.904 ns)    87.5 MHz (11.428 ns)
+Output line rate            3.36 Gb/s               3.50 Gb/s
+SLOTS register              60, the reset value     63, written by software
+                                                    after each ``core_rst_n``
+Built by                    ``make final``          ``make stepping-b``
+Layout                      ``build/flow/final.*``  ``build/stepping_b/final.*``
+Hand-off views              ``build/handoff/base``  ``build/handoff/stepping_b``
+Instances touched           none                    4 of 86,116
+Setup slack at ss, latest   +0.693 ns               +0.217 ns
+Hold slack at ff, latest    +0.080 ns               +0.088 ns
+Setup slack at ss, release  TBD                     TBD
+Hold slack at ff, release   TBD                     TBD
+Release sign-off verdict    TBD                     TBD
+==========================  ======================  ========================
+
+The base ships first, because the trigger board's receiver is qualified at
+3.36 Gb/s only. Use stepping B once the receiver has been requalified at
+3.50 Gb/s. With either revision SLOTS must not exceed the value in the
+table, since a frame of SLOTS + 3 words must fit in a window of 63.50 core
+cycles at 84.0 MHz and 66.15 at 87.5 MHz.
+
+``make handoff`` builds the views of both revisions from their layouts, and
+each folder holds the same set.
+
+==========  ==================================================================
+View        Contents
+==========  ==================================================================
+GDS         the whole layout, merged with the SRAMs and the metal fill
+LEF         abstract with the outline, signal and supply pins and
+            obstructions
+Liberty     timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+Netlist     Verilog of the routed design, once without and once with the
+            supply pins
+SPEF        extracted parasitics, one file for each corner
+SDC         constraints of the ``func`` and the ``shift`` mode
+==========  ==================================================================
+
+
+Pins
+----
+
+The 346 signal pins stand on the four edges. ``flow/pins.tcl`` gives each
+group its edge and a region along it, and the placer then spreads the pins
+of a group within its region. The exact pin rectangles are therefore in the
+LEF that ``make handoff`` writes. With the platform's pin layers, pins on the
+west and east edges are on met3 and those on the north and south edges on
+met2.
+
+The regions below are those that ``flow/pins.tcl`` derives from the outline
+of the whole sign-off of the base, in um from the lower left corner of the
+die. The south regions follow the SRAMs of links 4 to 7, which
+``flow/macro_place.tcl`` places at a pitch of 604.44 um.
+
+=====  ====  ======================  =========================================
+Edge   Pins  Region (um)             Ports
+=====  ====  ======================  =========================================
+west   25    y 1616.02 to 1846.88    ``hit0_valid``, ``hit0_data[23:0]``
+west   25    y 1385.16 to 1616.02    ``hit1_valid``, ``hit1_data[23:0]``
+west   25    y 1154.30 to 1385.16    ``hit2_valid``, ``hit2_data[23:0]``
+west   25    y 923.44 to 1154.30     ``hit3_valid``, ``hit3_data[23:0]``
+south  25    x 134.78 to 614.56      ``hit4_valid``, ``hit4_data[23:0]``
+south  25    x 739.22 to 1219.00     ``hit5_valid``, ``hit5_data[23:0]``
+south  25    x 1343.66 to 1823.44    ``hit6_valid``, ``hit6_data[23:0]``
+south  25    x 1948.10 to 2427.88    ``hit7_valid``, ``hit7_data[23:0]``
+east   35    y 646.41 to 1200.47     ``out_data[31:0]``, ``out_valid``,
+                                     ``out_start``, ``out_end``
+north  86    whole edge              AHB-Lite slave (``ahb_*``)
+north  1     whole edge              ``time_sync``
+north  3     whole edge              ``core_clk``, ``exp_clk``,
+                                     ``fabric_clk``
+north  3     whole edge              ``core_rst_n``, ``exp_rst_n``,
+                                     ``fabric_rst_n``
+north  18    whole edge              ``scan_mode``, ``scan_enable``,
+                                     ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  ====  ======================  =========================================
+
+The constraints take every input as driven by ``sky130_fd_sc_hd__buf_4`` and
+every output as loaded with 20 fF, with at most 1.5 ns transition. Every
+output is driven straight from a flop. Place your receivers and drivers so
+that their wires to the pins stay within that drive and load, or time the
+chip with the block's netlist and SPEF.
+
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and the block needs no phase
+relation between them. Every crossing is synchronized inside the block, and
+its paths are bounded by a 10 ns maximum delay with no hold check. The core
+clock is a fortieth of the output line rate. One ``exp_clk`` cycle is one
+tick, so a window of 32 ticks lasts 755.9 ns. In the ``shift`` mode every
+clock runs at 50 ns.
+
+========================  ===========  =========  ===========  ===========
+Clock                     Period (ns)  Frequency  Setup        Hold
+                                       (MHz)      uncertainty  uncertainty
+                                                  (ns)         (ns)
+========================  ===========  =========  ===========  ===========
+``core_clk``              11.904       84.0       0.35         0.05
+``core_clk``, stepping B  11.428       87.5       0.35         0.05
+``exp_clk``               23.623       42.33      0.6          0.05
+``fabric_clk``            20.0         50         0.6          0.05
+========================  ===========  =========  ===========  ===========
+
+``core_clk`` runs the hit pipelines, ring buffers, readout, merge, framer and
+registers, ``exp_clk`` the link capture and window timer, and ``fabric_clk``
+the AHB-Lite slave. The clock trees were built for 0.15 ns slew, and the sign-off holds every
+clock pin to 150 ps at the typical corner. In the whole sign-off of the
+base, ``core_clk`` had 0.352 ns skew and 2.817 ns latency, and the port
+registers 0.238 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
+the ring buffer logic of each link, which also clocks its SRAM, and on the
+framer.
+
+
+Port budgets
+------------
+
+The budgets of both modes are set in ``constraints/common.sdc``. The
+sign-off checks them against the ``[[timing.port]]`` entries of the locked
+limits (``signoff/hit_concentrator.limits.toml``) and of the configurations
+``signoff/hit_concentrator.toml`` and
+``signoff/hit_concentrator_stepping_b.toml``. A budget is the delay outside
+the block, counted from the clock edge as it arrives at the block's
+registers (the mean arrival of its tree) rather than at the clock pin. At
+chip level every budget is therefore shifted by the block's own clock
+latency, which was 2.817 ns on ``core_clk`` in the whole sign-off of the
+base. The netlist with its SPEF includes the latency, and you must check
+that the Liberty views you time with include it as well.
+
+===================================  ==========  =========  ================
+Ports                                Clock       ``func``,  ``shift``, max
+                                                 max        and min
+===================================  ==========  =========  ================
+``hit*``, ``time_sync``              exp_clk     in 10.6    in 10.6, 0
+``out_*``                            core_clk    out 4.76   out 20.0, 0
+AHB-Lite inputs                      fabric_clk  in 10.0    in 10.0, 0
+AHB-Lite outputs                     fabric_clk  out 10.0   out 10.0, 0
+``scan_in[5:0]``, ``scan_out[5:0]``  core_clk    4.76       10.0, 10.0
+``scan_in[6]``, ``scan_out[6]``      exp_clk     9.45       10.0, 10.0
+``scan_in[7]``, ``scan_out[7]``      fabric_clk  8.0        10.0, 10.0
+``*_rst_n``                          own clock   10.0       held at 1
+``scan_mode``, ``scan_enable``       static      held at 0  held at 1
+===================================  ==========  =========  ================
+
+Figures are in ns, and the minimum delays in the ``func`` mode are 0. The
+frame output and the core clock scan ports get 40% of the core period, which
+is 4.57 ns in stepping B. In the ``func`` mode the scan ports carry no
+function and get 40% of their clock, as the frame output does, while in the
+``shift`` mode the tester drives and strobes them 10 ns from the clock. A
+reset pin is bounded by a 10 ns maximum delay to the first stage of its
+synchronizer, with no hold check.
+
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a 2-stage synchronizer on its own clock. The rules below
+are those of the hit concentrator interface specification, section Resets,
+which also gives what a reset in the middle of traffic does.
+
+* Hold every reset low for at least 8 ``exp_clk`` cycles (189 ns) with all
+  three clocks running. One length serves all three, and it is derived in
+  the hit concentrator plan, section Minimum reset length.
+* The order of the three resets is free. Resets asserted together or
+  overlapping in any order give the union of their effects, so at power-up
+  you can assert all three together and release them in any order.
+* Keep every reset released (1) in the ``shift`` mode. ``scan_mode`` takes
+  the reset synchronizers out, so a reset pin would clear its flops in the
+  middle of a shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Clock
+     - First transfer after the release
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - The bus master leaves the first two ``fabric_clk`` cycles idle. An
+       access in them completes as a zero-wait OKAY with no effect, and one
+       in the third cycle can be lost when the release falls close before
+       an edge. From the fourth cycle on every access takes effect.
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Address phases at the first three ``fabric_clk`` edges end with
+       ERROR, the fourth may end either way, and from the fifth edge
+       accesses are executed. The first frame has sequence number 0.
+       Software writes SLOTS again for stepping B.
+   * - ``exp_rst_n``
+     - ``exp_clk``
+     - The window timer restarts at window 0, and the first frame that can
+       carry hits is that of window 4.
+
+
+Supplies and power grid
+-----------------------
+
+The block has one supply domain. The standard cells' ``VPWR`` and ``VPB``
+and the SRAMs' ``vccd1`` join ``VDD``, and ``VGND``, ``VNB`` and ``vssd1``
+join ``VSS``, so the SRAMs are fed through the block's own pins.
+``flow/supply_pins.tcl`` puts a pin wherever a strap of the grid meets the
+die edge. You connect the pad ring's core supply to these pins along every
+edge.
+
+=======  ==========================  ==================  =====================
+Pin      Voltage (ss, tt, ff)        Pins at release     Pin shapes
+=======  ==========================  ==================  =====================
+``VDD``  1.60 V, 1.80 V, 1.95 V      TBD                 1.6 x 4.0 um at each
+                                                         strap end, met5 on
+                                                         the west and east
+                                                         edges, met4 on the
+                                                         north and south
+``VSS``  0 V                         TBD                 as ``VDD``
+=======  ==========================  ==================  =====================
+
+The grid is built by ``flow/pdn.tcl``. Signals are routed on met1 to met4
+only, and met5 over the block carries the block's own straps.
+
+==============  ==========  =========  ========  ============================
+Layer           Direction   Width      Pitch     Use
+==============  ==========  =========  ========  ============================
+met1            horizontal  0.48 um    row       standard-cell rails
+met4            vertical    1.6 um     27.14 um  core straps, out to the north
+                                                 and south edges
+met5            horizontal  1.6 um     27.2 um   core straps, out to the west
+                                                 and east edges, and straps
+                                                 across each SRAM
+met4 and met5   ring        1.6 um     one per   2.0 um from the SRAM inside
+                                       SRAM      its 10 um keep-out, 1.6 um
+                                                 apart, vertical sides on
+                                                 met4, horizontal on met5,
+                                                 joined to the core straps
+==============  ==========  =========  ========  ============================
+
+
+Power and IR drop
+-----------------
+
+The whole sign-off of the base measured power and static IR drop at the
+typical corner with the activity of the testbench's workload run, in which
+every link is loaded beyond the slot count. Each SRAM is taken at 5 mW with
+both ports active in addition to its Liberty power, so these figures are
+estimates. The IR drop limit is 2% on each rail and counts from the block's
+supply pins. It is the block's share alone, and the drop of the chip's grid
+up to those pins adds to it.
+
+==============================  ===============  ============  ==============
+Figure                          Base, whole      Base,         Stepping B,
+                                sign-off         release       release
+                                (estimate)
+==============================  ===============  ============  ==============
+Power at the workload           152.1 mW         TBD           TBD
+Of which the eight SRAMs        52.0 mW          TBD           TBD
+Static IR drop, worst rail      0.37% (6.7 mV)   TBD           TBD
+==============================  ===============  ============  ==============
+
+
+Scan test
+---------
+
+Full scan uses eight chains, one per ``scan_in`` and ``scan_out`` bit, and
+no chain crosses a clock. The chains are stitched by location after global
+placement. Each runs down one strip of the die and back, so both of its
+ends lie by the scan pins on the north edge. The SRAMs are outside the
+chains, and the block holds no memory self-test. The chain lengths below
+are those of the whole sign-off of the base, whose scan flush shifted a
+pattern through every chain of the routed netlist.
+
+=======  ==============  ====================  ==============================
+Chain    Clock           Flops                 Ports
+=======  ==============  ====================  ==============================
+0 to 5   ``core_clk``    2,751 or 2,752 each   ``scan_in[5:0]``,
+                                               ``scan_out[5:0]``
+6        ``exp_clk``     2,479                 ``scan_in[6]``, ``scan_out[6]``
+7        ``fabric_clk``  89                    ``scan_in[7]``, ``scan_out[7]``
+=======  ==============  ====================  ==============================
+
+To shift, you set ``scan_mode`` and ``scan_enable`` to 1, hold every reset
+at 1, and run each clock at 50 ns (20 MHz) or slower. ``scan_mode`` bypasses
+the reset synchronizers and opens every clock gate through its test enable.
+In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
+
+
+Open items
+----------
+
+Neither revision is signed off yet. The items below are listed in
+``signoff/pending`` or in the README, and the release sign-off will either
+clear them or keep them with their figures.
+
+* The whole sign-off of the base (commit 5354d5b) ended SIGNOFF FAIL on one
+  antenna net and six pins of the scan-enable tree. Both are mended in the
+  flow, and no whole run has been made of the last layout.
+* On the last base layout (base closure) 10 pins exceed the 1.5 ns slew
+  limit at ss_100C_1v60 in both modes, the worst ``_074325_/A2`` at
+  1.972 ns, among them the clock pins of the link 4 SRAM.
+* On the same layout 37 of 19,075 clock pins reach up to 151.65 ps at the
+  typical corner against 150 ps, behind the ring buffer clock gates.
+* Stepping B carries both slew misses of the base, because its clock tree is
+  frozen and its round resizes only failing setup and hold paths. Its
+  testbench, equivalence, layout, DRC and LVS checks have not been run.
+* The power and IR drop figures of both revisions rest on the SRAM's
+  typical view and its 5 mW estimate.
+* One mutant of the window control survives, and the equivalence self-test
+  catches its CRC gate case only as an undecided proof. Neither changes
+  what you see at the ports.
