@@ -11,6 +11,9 @@ VIEWER := openroad
 
 THREADS := 8
 
+# Wire estimates of every flow stage, in place of the platform's own
+export LAYER_PARASITICS_FILE := $(CURDIR)/tools/parasitics.tcl
+
 # Synthesis: netlist from RTL_FILES into SYNTH_NETLIST
 synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc CORE_PERIOD=$(SYNTH_CORE_PERIOD) \
 	SRAM_LIB=$(SRAM_LIB) NETLIST=$(SYNTH_NETLIST).tmp NETLIST_STAT=$(SYNTH_STAT) \
@@ -36,6 +39,10 @@ ANTENNA_CHECKER := openroad
 antenna_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LEF=$(SRAM_LEF) \
 	ANTENNA_CHECK="$(ANTENNA_CHECKER) -threads $(THREADS) -no_init -no_splash -exit" \
 	$(pnr_run) flow/antenna_repair.tcl
+
+# Slew repair on the extracted routed database, in place:
+# $(call slew_repair_run,DATABASE,FOLDER)
+slew_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LIB=$(SRAM_LIB) $(pnr_run) flow/slew_repair.tcl
 
 include tools/equiv.mk
 include tools/dft.mk
