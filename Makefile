@@ -19,7 +19,7 @@ SYNTH_CORE_PERIOD := 11.428
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) tools/parasitics.tcl
 
 include tools/tools.mk
 
@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -94,12 +94,16 @@ grt: cts
 		$(ORFS) do-grt && \
 		$(call save,5_1_grt.odb,grt))
 
-# Detailed route on met1 to met4, filler cells, and diodes on the nets that
-# the sign-off's antenna check fails
+# Detailed route on met1 to met4, filler cells, slew repair on the extracted
+# wires, and diodes on the nets that the sign-off's antenna check fails
+SLEW_REPAIR := $(BUILD)/slew_repair
 ANTENNA := $(BUILD)/antenna
 route: grt
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_FILES) $(SRAM_LEF),\
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		mkdir -p $(SLEW_REPAIR) && \
+		$(call slew_repair_run,$(RESULTS)/5_route.odb,$(SLEW_REPAIR)) > $(SLEW_REPAIR)/repair.log 2>&1 || { tail -20 $(SLEW_REPAIR)/repair.log; exit 1; }; \
+		grep '^slew_repair:' $(SLEW_REPAIR)/repair.log && \
 		mkdir -p $(ANTENNA) && \
 		$(call antenna_repair_run,$(RESULTS)/5_route.odb,$(ANTENNA)) > $(ANTENNA)/repair.log 2>&1 || { tail -20 $(ANTENNA)/repair.log; exit 1; }; \
 		grep '^antenna_repair:' $(ANTENNA)/repair.log && \
@@ -265,6 +269,13 @@ early: place
 picture: place
 	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placement.png SRAM_LEF=$(SRAM_LEF) \
 		$(view_run) scripts/picture.tcl
+
+# Map of the global router's overflow over the placement, from its last
+# report (after the repairs that follow global routing)
+REPORTS := $(ORFS_HOME)/reports/sky130hd/$(TOP)/base
+congestion-map: grt
+	python3 scripts/congestion_map.py $(BUILD)/placed.def $(SRAM_LEF) \
+		$$(ls -t $(REPORTS)/congestion*.rpt | head -1) $(BUILD)/congestion.png
 
 # Small picture of the routed layout
 picture-routed: final

@@ -7,7 +7,7 @@ proc is_tree_cell {inst} {
 }
 
 proc is_inverter {inst} {
-    regexp {__(clk)?inv} [[$inst getMaster] getName]
+    regexp {__(clk|buf)?inv} [[$inst getMaster] getName]
 }
 
 proc input_of {inst} {
@@ -73,10 +73,10 @@ foreach entry $::sram_clock_pins {
         set frontier $next
     }
 
+    # A pin left on the gate's own net would take its slew from a wire across
+    # the channel
     if {$best < 0 || ![is_tree_cell $leaf_driver]} {
-        $iterm connect $leaf
-        puts "post_cts: $inst_name/$pin on [$leaf getName]"
-        continue
+        utl::error FLW 952 "$inst_name/$pin: no leaf of [$root getName] clocks registers in its polarity"
     }
 
     # Copy the leaf's driver beside the pin
