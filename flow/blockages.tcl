@@ -48,20 +48,22 @@ foreach row {north south} {
     }
 }
 
-# Leave room at the merge, east of the rows in the middle channel
-set east_edge 0
-set middle_low [$core yMax]
-set middle_high [$core yMin]
+# Thin the cells along the outer SRAMs' sides that face the east and west
+# strips, where wires between the strips and the channels turn round the
+# SRAM corners
+set side_depth 40.0
+set side_density 30
 foreach row {north south} {
-    foreach box [dict get $rows $row] {
-        set east_edge [expr {max($east_edge, [$box xMax])}]
-        if {$row eq "north"} {
-            set middle_high [expr {max($middle_high, [$box yMin] - [um $halo_y])}]
-        } else {
-            set middle_low [expr {min($middle_low, [$box yMax] + [um $halo_y])}]
-        }
+    set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [dict get $rows $row]]
+    set west_box [lindex $boxes 0]
+    set east_box [lindex $boxes end]
+    foreach {x_low x_high box} [list \
+        [expr {[$west_box xMin] - [um $halo_x] - [um $side_depth]}] [expr {[$west_box xMin] - [um $halo_x]}] $west_box \
+        [expr {[$east_box xMax] + [um $halo_x]}] [expr {[$east_box xMax] + [um $halo_x] + [um $side_depth]}] $east_box] {
+        set blockage [odb::dbBlockage_create $block [expr {max($x_low, [$core xMin])}] \
+            [expr {[$box yMin] - [um $side_depth]}] [expr {min($x_high, [$core xMax])}] [expr {[$box yMax] + [um $side_depth]}]]
+        $blockage setMaxDensity $side_density
     }
 }
-set merge [odb::dbBlockage_create $block [expr {$east_edge + [um $halo_x]}] $middle_low [$core xMax] $middle_high]
-$merge setMaxDensity $room_density
+
 puts "blockages: [llength [$block getBlockages]] placement blockages"

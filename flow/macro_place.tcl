@@ -3,8 +3,12 @@
 # Links 0 to 3 form the north row in orientation MX (FS), so that their read
 # ports face the middle channel, and links 4 to 7 the south row in R0 (N).
 # The rows stand away from the core edge so that the hit pipelines have an
-# outer channel above and below them, and each SRAM's top edge lies 0.8 um
-# above a multiple of 6.9 um, where the router met their pins cleanly.
+# outer channel above and below them. The edge of each SRAM that carries its
+# pins lies 0.8 um inside a gcell of the router (6.9 um), so that the gcell
+# that holds the pins is nearly all channel: the south row's top edge 0.8 um
+# above a multiple of 6.9 um and the north row's bottom edge 0.8 um below
+# one. With the north row's pin edge in the middle of a gcell, or 0.8 um
+# above a line, the gcells along its pins lost their tracks and overflowed.
 
 set least_gap 60.0
 set grid_pitch 6.9
@@ -50,14 +54,15 @@ set free [expr {$core_top - $core_bottom - 2 * $height}]
 set north [expr {0.3 * $free}]
 set south [expr {0.3 * $free}]
 
-proc snap_top {top} {
-    upvar grid_pitch pitch grid_offset offset
-    expr {round(($top - $offset) / $pitch) * $pitch + $offset}
+proc snap_edge {edge offset} {
+    upvar grid_pitch pitch
+    expr {round(($edge - $offset) / $pitch) * $pitch + $offset}
 }
 
-set north_top [snap_top [expr {$core_top - $north}]]
-set south_top [snap_top [expr {$core_bottom + $south + $height}]]
-set row_bottom [dict create north [expr {$north_top - $height}] south [expr {$south_top - $height}]]
+set north_bottom [snap_edge [expr {$core_top - $north - $height}] [expr {-$grid_offset}]]
+set south_top [snap_edge [expr {$core_bottom + $south + $height}] $grid_offset]
+set north_top [expr {$north_bottom + $height}]
+set row_bottom [dict create north $north_bottom south [expr {$south_top - $height}]]
 
 # Place each SRAM
 for {set link 0} {$link < 8} {incr link} {

@@ -80,10 +80,11 @@ if {[dict size $srams] == 8} {
             set inst [dict get $srams $link]
             set box [$inst getBBox]
             check [expr {[$inst getOrient] eq $orientation}] "link $link SRAM in $orientation ([$inst getOrient])"
-            set top [expr {[$box yMax] / $dbu}]
-            set offset [expr {fmod($top - $grid_offset, $grid_pitch)}]
+            set edge [expr {($row eq "north" ? [$box yMin] : [$box yMax]) / $dbu}]
+            set inside [expr {$row eq "north" ? -$grid_offset : $grid_offset}]
+            set offset [expr {fmod($edge - $inside + $grid_pitch, $grid_pitch)}]
             check [expr {min($offset, $grid_pitch - $offset) <= $grid_tolerance}] \
-                [format "link %d SRAM top edge %.2f um is %.1f um above a multiple of %.1f um" $link $top $grid_offset $grid_pitch]
+                [format "link %d SRAM pin edge %.2f um lies %.1f um inside a %.1f um gcell" $link $edge $grid_offset $grid_pitch]
             lappend bottoms [$box yMin]
             if {$previous ne ""} {
                 set gap [expr {([$box xMin] - [$previous xMax]) / $dbu}]
