@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: stepping-b stepping-b-timing ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: stepping-b stepping-b-timing touch touch-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -155,6 +155,29 @@ stepping-b: final
 stepping-b-timing: stepping-b
 	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) \
 		--only slack,electrical,clocks,sdc,constrained,exceptions,frozen --out build/so_b_timing
+
+# Instances that stepping B touched since the base, at most 3%
+touch:
+	tclsh scripts/count_touched.tcl $(BUILD)/final.def $(STEPPING_B)/final.def $(STEPPING_B)/touched.txt
+
+# Each pair under tests/cases/touch must end with the exit status and last
+# line that its expect file gives
+TOUCH_CASES := $(sort $(wildcard tests/cases/touch/*))
+touch-selftest:
+	@test -n "$(TOUCH_CASES)" || { echo "touch-selftest: no cases"; exit 1; }
+	@mkdir -p build/touch_cases; failed=0; \
+	for case in $(TOUCH_CASES); do \
+		name=$$(basename $$case); \
+		tclsh scripts/count_touched.tcl $$case/base.def $$case/eco.def > build/touch_cases/$$name.log 2>&1; \
+		status=$$?; \
+		verdict="$$status $$(tail -1 build/touch_cases/$$name.log)"; \
+		expect=$$(cat $$case/expect); \
+		case "$$verdict" in \
+		"$$expect"*) echo "touch-selftest: $$name: PASS, $$verdict";; \
+		*) echo "touch-selftest: $$name: FAIL, gave '$$verdict', expected '$$expect'"; failed=1;; \
+		esac; \
+	done; \
+	test $$failed = 0
 
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def

@@ -36,6 +36,9 @@ step flow_selftest make check-selftest
 step equivalence make equiv
 step equivalence_selftest make equiv-selftest
 
+# Stepping B touch count on its spoiled inputs
+step touch_selftest make touch-selftest
+
 # Constraints and taps of the placed design
 step early make early
 
