@@ -124,7 +124,7 @@ ECO_FILES := eco/round.tcl eco/load.tcl $(CONSTRAINTS) flow/pre_global_route.tcl
 # The first round reads the base's sign-off parasitics where a whole sign-off
 # of the base left them, and extracts them otherwise. Parasitics older than
 # the base's DEF belong to an earlier layout and are not read.
-STEPPING_B_SPEF ?= build/signoff_full/parasitics
+STEPPING_B_SPEF ?= build/signoff/$(TOP)/parasitics
 
 # One round: $(call stepping_b_round,ROUND,DATABASE,SPEF_FOLDER)
 define stepping_b_round
@@ -232,8 +232,10 @@ signoff-timing: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff_timing
 
-# Whole sign-off of the routed design, with the flow's own checks. Every
-# step runs, and the target fails at the end if any of them failed.
+# Whole sign-off of the routed base and of stepping B, with the flow's own
+# checks. Every step runs, and the target fails at the end if any of them
+# failed. A stepping B build that fails leaves no layout behind, so that its
+# touch count and sign-off fail rather than judge an older one.
 signoff: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
@@ -242,6 +244,10 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory targets || touch $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory stepping-b || { touch $(BUILD)/signoff.failed; \
+		rm -f $(STEPPING_B)/final.odb $(STEPPING_B)/final.def $(STEPPING_B)/final.gds $(STEPPING_B)/stamps/stepping-b-gds; }
+	$(MAKE) --no-print-directory touch || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 # Scan, unknown-output and target checks. Each keeps its log under
