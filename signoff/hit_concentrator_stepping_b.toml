@@ -4,6 +4,10 @@ include = "signoff/hit_concentrator.limits.toml"
 design = "designs/hit_concentrator_stepping_b.json"
 patience = 4
 
+# Stepping B core period, which -D core_period=... can change for a trial
+[vars]
+core_period = "11.428"
+
 [files]
 synth = "build/flow/synth/hit_concentrator.v"
 def = "build/stepping_b/final.def"
@@ -21,11 +25,18 @@ keep = ["logic", "pins", "outline", "placement", "clock_tree"]
 figure = "bench_frame_hits"
 min = 63
 
+# Core clock at 87.5 MHz. The locked core_clk entry (11.904 ns) binds before
+# this file's own below, so the sdc period limit passes the base period, and
+# only the design's target_ns and this goal hold the clock to 11.428 ns.
+[[goal]]
+figure = "period_ns"
+max = 11.428
+
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { core_period = "11.428", CORE_PERIOD = "11.428" }
+vars = { core_period = "$core_period", CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -34,8 +45,9 @@ sdc = ["constraints/shift.sdc"]
 [timing]
 max_slew_ns = 1.5
 
-# Stepping B core clock. The frame output budget of the locked limits is a
-# share of this period (40%, 4.571 ns), so it follows without an entry here.
+# Stepping B core clock, which binds only after the locked entry. The frame
+# output budget of the locked limits is a share of the SDC's period (40%,
+# 4.571 ns), so it follows without an entry here.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
