@@ -68,7 +68,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +slots=63 +period_ns=11.428",
-   "+test=workload",
+   "+test=workload +period_ns=11.904",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=reset_alone",

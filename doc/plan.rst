@@ -1016,7 +1016,10 @@ channel count of the top. A run is chosen by its ``+test`` value.
    * - ``workload``
      - All links at one hit a tick in one class with SLOTS = 60. It gives
        the throughput figure and the activity for power, and it is run again
-       at 63 slots with ``core_clk`` at 87.5 MHz for stepping B.
+       at 63 slots with ``core_clk`` at 87.5 MHz for stepping B. Stepping B's
+       own set runs the 60-slot workload at 84.0 MHz, because at 87.5 MHz a
+       63-word frame leaves about three idle cycles in each window, which
+       the rule of at most one between full frames rejects.
    * - ``random``
      - Random traffic with register writes during it, seeds 1 and 2
    * - ``reset_alone``

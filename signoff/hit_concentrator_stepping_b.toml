@@ -159,6 +159,8 @@ scheme = "qualified"
 from = ["g_link[*].u_hit_fifo.memory"]
 reason = "a FIFO word is read only after the Gray write pointer that covers it has passed its synchronizer"
 
-# Power: each SRAM at 5 mW with both ports active (an estimate)
+# Power: each SRAM at 5 mW with both ports active (an estimate), on the
+# workload at 63 slots and 87.5 MHz
 [power]
+workload = "test=workload,slots=63,period_ns=11.428"
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
