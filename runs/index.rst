@@ -84,3 +84,12 @@ finished with no violation in both routed runs.
      - not read
      - 0
      - 4 instances touched
+   * - ``stepping_b_checks.rst``
+     - 44dc514
+     - stepping B GDS, bench, goals, slack, frozen and layout checks
+     - +0.217
+     - 0
+     - +0.088
+     - not read
+     - 0
+     - 4 instances touched
