@@ -995,8 +995,28 @@ frame is then 66 words in a 66.15-cycle window, and the margins above hold at
 87.5 MHz as their tables show. The paths that set the stepping B clock are the
 merge pick and refill, the transport from the SRAMs to the merge and the SRAM
 capture. The base keeps placement room beside them, so that the ECO can work
-there. The stepping B sign-off configuration uses the same limits with the
-new period, a frozen table and its own goal of 63 hits a frame.
+there.
+
+Stepping B needs no change of the RTL or the testbench. The frozen RTL,
+constraints and flow scripts stay as they are, so that make rebuilds the
+base database from them, and each timing round is a script in ``eco/`` that
+works on a copy of that database. An RTL or test change, if one is ever
+needed, goes into ``eco/`` as a patch that make applies to a copy of the
+sources, not to ``rtl/`` or ``tb/``.
+
+An instance counts as touched when it is added or removed, when its master
+changes (resized), or when its location or orientation changes (moved). Tap
+and fill cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``, ``fill_*`` and
+``decap_*``) are left out on both sides. The taps belong to the frozen
+floorplan, and each round removes the fill and places it again. The share
+is taken of the base's other instances, SRAMs and antenna diodes included
+(86,116 on the last base), and must not exceed 3%.
+
+The stepping B sign-off configuration uses the same limits with the new
+period, a frozen table, and goals of 63 hits a frame and a period of at most
+11.428 ns. The locked ``core_clk`` limit (11.904 ns) binds before the
+configuration's own entry, so the goal and the design's target period are
+what hold stepping B to 87.5 MHz.
 
 
 Verification
