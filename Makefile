@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -128,7 +128,7 @@ ECO_FILES := eco/round.tcl eco/load.tcl $(CONSTRAINTS) flow/pre_global_route.tcl
 # The first round reads the base's sign-off parasitics where a whole sign-off
 # of the base left them, and extracts them otherwise. Parasitics older than
 # the base's DEF belong to an earlier layout and are not read.
-STEPPING_B_SPEF ?= build/signoff_full/parasitics
+STEPPING_B_SPEF ?= build/signoff/$(TOP)/parasitics
 
 # One round: $(call stepping_b_round,ROUND,DATABASE,SPEF_FOLDER)
 define stepping_b_round
@@ -232,6 +232,29 @@ handoff-selftest:
 		$(call handoff_read_back,$(HANDOFF)/selftest),\
 		$(HANDOFF)/selftest.log,^handoff_read: FAIL ss_100C_1v60 timing model unreadable)
 
+# Instances that stepping B touched since the base, at most 3%
+touch:
+	tclsh scripts/count_touched.tcl $(BUILD)/final.def $(STEPPING_B)/final.def $(STEPPING_B)/touched.txt
+
+# Each pair under tests/cases/touch must end with the exit status and last
+# line that its expect file gives
+TOUCH_CASES := $(sort $(wildcard tests/cases/touch/*))
+touch-selftest:
+	@test -n "$(TOUCH_CASES)" || { echo "touch-selftest: no cases"; exit 1; }
+	@mkdir -p build/touch_cases; failed=0; \
+	for case in $(TOUCH_CASES); do \
+		name=$$(basename $$case); \
+		tclsh scripts/count_touched.tcl $$case/base.def $$case/eco.def > build/touch_cases/$$name.log 2>&1; \
+		status=$$?; \
+		verdict="$$status $$(tail -1 build/touch_cases/$$name.log)"; \
+		expect=$$(cat $$case/expect); \
+		case "$$verdict" in \
+		"$$expect"*) echo "touch-selftest: $$name: PASS, $$verdict";; \
+		*) echo "touch-selftest: $$name: FAIL, gave '$$verdict', expected '$$expect'"; failed=1;; \
+		esac; \
+	done; \
+	test $$failed = 0
+
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def
 check-floorplan:
@@ -292,8 +315,10 @@ signoff-timing: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff_timing
 
-# Whole sign-off of the routed design, with the flow's own checks. Every
-# step runs, and the target fails at the end if any of them failed.
+# Whole sign-off of the routed base and of stepping B, with the flow's own
+# checks. Every step runs, and the target fails at the end if any of them
+# failed. A stepping B build that fails leaves no layout behind, so that its
+# touch count and sign-off fail rather than judge an older one.
 signoff: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
@@ -301,7 +326,11 @@ signoff: final
 	$(MAKE) --no-print-directory scan-flush || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory xcheck || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory targets || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory stepping-b || { touch $(BUILD)/signoff.failed; \
+		rm -f $(STEPPING_B)/final.odb $(STEPPING_B)/final.def $(STEPPING_B)/final.gds $(STEPPING_B)/stamps/stepping-b-gds; }
+	$(MAKE) --no-print-directory touch || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 # Scan, unknown-output and target checks. Each keeps its log under
