@@ -34,8 +34,25 @@ proc load_parasitics {} {
         }
         puts "eco: parasitics from $spef_dir"
     } else {
-        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-        puts "eco: parasitics extracted with the flow's rules"
+        extract_corners
+        puts "eco: parasitics extracted with the kit's rules"
+    }
+}
+
+# Extract each corner with the kit's rules for it, the slow corner with the
+# largest capacitance and the fast one with the smallest, and the kit's cut
+# resistances
+proc extract_corners {} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    foreach {corner rules} {ss_100C_1v60 max ff_n40C_1v95 min} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        set spef $::env(OUTPUT_DIR)/$corner.spef
+        write_spef $spef
+        read_spef -corner $corner $spef
     }
 }
 

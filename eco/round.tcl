@@ -163,7 +163,7 @@ puts [format "eco: since the base %d added, %d resized, %d moved, %d removed: %d
 puts $record [join [list touched $added $resized $moved $gone $touched $logic [format %.2f $percent]] \t]
 
 # Time the routed result
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+extract_corners
 foreach {corner figures} [report_corners "$round end"] {
     puts $record [join [list end $corner {*}$figures] \t]
 }
