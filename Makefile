@@ -316,9 +316,10 @@ signoff-timing: final
 		--out build/signoff_timing
 
 # Whole sign-off of the routed base and of stepping B, with the flow's own
-# checks. Every step runs, and the target fails at the end if any of them
-# failed. A stepping B build that fails leaves no layout behind, so that its
-# touch count and sign-off fail rather than judge an older one.
+# checks (SIGNOFF_ARGS=--record writes each run's figures to
+# runs/signoff.csv). Every step runs, and the target fails at the end if any
+# of them failed. A stepping B build that fails leaves no layout behind, so
+# that its touch count and sign-off fail rather than judge an older one.
 signoff: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
