@@ -978,6 +978,51 @@ are estimates, because the SRAM has a typical view only and is taken at
      - 0.39% (7.1 mV)
      - 2% a rail
 
+Routing
+~~~~~~~
+
+Signals use met1 to met4. The global router takes the rails, straps, SRAM
+rings and SRAMs out of its capacity itself, so its layer adjustments only
+hold back the room that pin access takes. In the channels, placed at a
+density of 0.5, a 6.9 um gcell holds about 10 cell pins (441,000 pins on
+2.1 mm\ :sup:`2` of placed rows). The adjustments follow from the track
+length that those pins take against what each layer offers in a gcell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Layer
+     - Free track length a gcell
+     - Taken by pin access
+     - Adjustment
+   * - met1
+     - 15 tracks after the rails, 104 um
+     - a landing and its end spacing, about 2.4 um a pin, 24 um
+     - 0.25
+   * - met2
+     - 15 tracks, 104 um
+     - a via landing, about 2 um a pin, 20 um
+     - 0.2
+   * - met3
+     - 10 tracks, 69 um
+     - via landings of the nets that climb, about 6 um
+     - 0.1
+   * - met4
+     - 7.5 tracks less the straps, 48 um
+     - via landings of the longest nets, about 3 um
+     - 0.05
+
+The edge of each SRAM that carries pins lies 0.8 um inside a gcell, so that
+the gcells along the pins are nearly all channel: the south row's top edge
+0.8 um above a multiple of 6.9 um and the north row's bottom edge 0.8 um
+below one. Placement is held to 30% density in a 40 um band beside the outer
+SRAMs, where wires between the strips and the channels turn round the SRAM
+corners, and to 50% in the 40 um under each read port. Every estimate of the
+flow, from placement to global routing, follows the kit's slow-corner
+extraction rules, and a repair after detailed routing works on the extracted
+layout, because estimates from the platform's layer values had put 2.6 mm
+nets inside the slew limit that the extraction breaks.
 
 Stepping B
 ----------
