@@ -19,7 +19,7 @@ SYNTH_CORE_PERIOD := 11.428
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) tools/parasitics.tcl
 
 include tools/tools.mk
 
@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: stepping-b stepping-b-timing ci sync-overflow views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -94,12 +94,16 @@ grt: cts
 		$(ORFS) do-grt && \
 		$(call save,5_1_grt.odb,grt))
 
-# Detailed route on met1 to met4, filler cells, and diodes on the nets that
-# the sign-off's antenna check fails
+# Detailed route on met1 to met4, filler cells, slew repair on the extracted
+# wires, and diodes on the nets that the sign-off's antenna check fails
+SLEW_REPAIR := $(BUILD)/slew_repair
 ANTENNA := $(BUILD)/antenna
 route: grt
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(FLOW_FILES) $(SRAM_LEF),\
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		mkdir -p $(SLEW_REPAIR) && \
+		$(call slew_repair_run,$(RESULTS)/5_route.odb,$(SLEW_REPAIR)) > $(SLEW_REPAIR)/repair.log 2>&1 || { tail -20 $(SLEW_REPAIR)/repair.log; exit 1; }; \
+		grep '^slew_repair:' $(SLEW_REPAIR)/repair.log && \
 		mkdir -p $(ANTENNA) && \
 		$(call antenna_repair_run,$(RESULTS)/5_route.odb,$(ANTENNA)) > $(ANTENNA)/repair.log 2>&1 || { tail -20 $(ANTENNA)/repair.log; exit 1; }; \
 		grep '^antenna_repair:' $(ANTENNA)/repair.log && \
@@ -124,7 +128,7 @@ ECO_FILES := eco/round.tcl eco/load.tcl $(CONSTRAINTS) flow/pre_global_route.tcl
 # The first round reads the base's sign-off parasitics where a whole sign-off
 # of the base left them, and extracts them otherwise. Parasitics older than
 # the base's DEF belong to an earlier layout and are not read.
-STEPPING_B_SPEF ?= build/signoff_full/parasitics
+STEPPING_B_SPEF ?= build/signoff/$(TOP)/parasitics
 
 # One round: $(call stepping_b_round,ROUND,DATABASE,SPEF_FOLDER)
 define stepping_b_round
@@ -155,6 +159,101 @@ stepping-b: final
 stepping-b-timing: stepping-b
 	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) \
 		--only slack,electrical,clocks,sdc,constrained,exceptions,frozen --out build/so_b_timing
+
+# Hand-off views of each revision, each read back by the tool that consumes it
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(CONSTRAINTS) $(SRAM_LIB) tools/handoff.mk \
+	scripts/handoff_layout.tcl scripts/handoff_corner.tcl scripts/handoff_sdc.tcl
+BASE_PERIOD := 11.904
+
+# One read-back with its result lines: $(call handoff_read_step,NAME,FOLDER,COMMAND)
+handoff_read_step = { step_start=$$(date +%s); ( $(3) ) > $(2)/logs/read_$(1).log 2>&1; status=$$?; \
+	grep '^handoff_read:' $(2)/logs/read_$(1).log; \
+	echo "handoff: read $(1) in $$(( $$(date +%s) - step_start )) s"; \
+	[ $$status = 0 ] || { echo "handoff: read $(1) failed, log in $(2)/logs/read_$(1).log"; false; }; }
+
+# Every view of one revision read back: $(call handoff_read_back,FOLDER)
+handoff_read_back = mkdir -p $(1)/logs && \
+	$(call handoff_read_step,gds,$(1),$(call handoff_read_gds_run,$(1)/$(TOP).gds)) && \
+	$(call handoff_read_step,abstract,$(1),$(call handoff_read_layout_run,$(1),$(TOP).pg.v,$(TOP).lef)) && \
+	$(call handoff_read_step,netlist,$(1),$(call handoff_read_layout_run,$(1),$(TOP).v)) && \
+	$(call handoff_read_step,timing,$(1),$(call handoff_read_timing_run,$(1))) \
+	$(foreach mode,$(HANDOFF_MODES),&& $(call handoff_read_step,$(mode),$(1),$(call handoff_read_sdc_run,$(1),$(mode))))
+
+# Views of one revision from the database and GDS of its build folder:
+# $(call handoff_views,NAME,SOURCE,PERIOD)
+define handoff_views
+	@test -s $(2)/final.odb && test -s $(2)/final.gds || { echo "handoff: no final.odb and final.gds in $(2)"; exit 1; }
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$(call stage,handoff-$(1)-gds,$(2)/final.gds,\
+		cp $(2)/final.gds $(HANDOFF)/$(1)/$(TOP).gds)
+	$(call stage,handoff-$(1)-layout,$(2)/final.odb $(HANDOFF_FILES),\
+		$(call handoff_layout_run,$(2)/final.odb,$(HANDOFF)/$(1)) > $(HANDOFF)/$(1)/logs/layout.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$(1)/logs/layout.log; exit 1; }; \
+		grep '^handoff_layout:' $(HANDOFF)/$(1)/logs/layout.log)
+	$(call stage,handoff-$(1)-timing,$(2)/final.odb $(HANDOFF_FILES),\
+		for corner in $(HANDOFF_CORNERS); do \
+			start=$$(date +%s); \
+			$(call handoff_corner_run,$(2)/final.odb,$(HANDOFF)/$(1),$$corner,$(3)) > $(HANDOFF)/$(1)/logs/$$corner.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/$(1)/logs/$$corner.log; exit 1; }; \
+			grep '^handoff_corner:' $(HANDOFF)/$(1)/logs/$$corner.log; \
+			echo "handoff: $$corner in $$(( $$(date +%s) - start )) s"; \
+		done,\
+		core period $(3))
+	$(call stage,handoff-$(1)-sdc,$(2)/final.odb $(HANDOFF_FILES),\
+		for mode in $(HANDOFF_MODES); do \
+			$(call handoff_sdc_run,$(2)/final.odb,$(HANDOFF)/$(1),$$mode,$(3)) > $(HANDOFF)/$(1)/logs/$$mode.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/$(1)/logs/$$mode.log; exit 1; }; \
+			grep '^handoff_sdc:' $(HANDOFF)/$(1)/logs/$$mode.log; \
+		done,\
+		core period $(3))
+	@start=$$(date +%s); $(call handoff_read_back,$(HANDOFF)/$(1)) || exit 1; \
+		echo "handoff: $(1) views read back in $$(( $$(date +%s) - start )) s"; \
+		cd $(HANDOFF)/$(1) && for view in *.gds *.lef *.lib *.v *.spef *.sdc; do \
+			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
+endef
+
+handoff: handoff-base handoff-stepping-b
+
+handoff-base: private STAMPS := $(HANDOFF)/stamps
+handoff-base: final
+	$(call handoff_views,base,$(BUILD),$(BASE_PERIOD))
+
+handoff-stepping-b: private STAMPS := $(HANDOFF)/stamps
+handoff-stepping-b: stepping-b
+	$(call handoff_views,stepping_b,$(STEPPING_B),$(STEPPING_B_PERIOD))
+
+# A truncated timing model must fail the read-back
+handoff-selftest:
+	$(call dft_expect_failure,handoff-selftest,\
+		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/base $(HANDOFF)/selftest ss_100C_1v60 && \
+		$(call handoff_read_back,$(HANDOFF)/selftest),\
+		$(HANDOFF)/selftest.log,^handoff_read: FAIL ss_100C_1v60 timing model unreadable)
+
+# Instances that stepping B touched since the base, at most 3%
+touch:
+	tclsh scripts/count_touched.tcl $(BUILD)/final.def $(STEPPING_B)/final.def $(STEPPING_B)/touched.txt
+
+# Each pair under tests/cases/touch must end with the exit status and last
+# line that its expect file gives
+TOUCH_CASES := $(sort $(wildcard tests/cases/touch/*))
+touch-selftest:
+	@test -n "$(TOUCH_CASES)" || { echo "touch-selftest: no cases"; exit 1; }
+	@mkdir -p build/touch_cases; failed=0; \
+	for case in $(TOUCH_CASES); do \
+		name=$$(basename $$case); \
+		tclsh scripts/count_touched.tcl $$case/base.def $$case/eco.def > build/touch_cases/$$name.log 2>&1; \
+		status=$$?; \
+		verdict="$$status $$(tail -1 build/touch_cases/$$name.log)"; \
+		expect=$$(cat $$case/expect); \
+		case "$$verdict" in \
+		"$$expect"*) echo "touch-selftest: $$name: PASS, $$verdict";; \
+		*) echo "touch-selftest: $$name: FAIL, gave '$$verdict', expected '$$expect'"; failed=1;; \
+		esac; \
+	done; \
+	test $$failed = 0
 
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def
@@ -194,6 +293,13 @@ picture: place
 	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placement.png SRAM_LEF=$(SRAM_LEF) \
 		$(view_run) scripts/picture.tcl
 
+# Map of the global router's overflow over the placement, from its last
+# report (after the repairs that follow global routing)
+REPORTS := $(ORFS_HOME)/reports/sky130hd/$(TOP)/base
+congestion-map: grt
+	python3 scripts/congestion_map.py $(BUILD)/placed.def $(SRAM_LEF) \
+		$$(ls -t $(REPORTS)/congestion*.rpt | head -1) $(BUILD)/congestion.png
+
 # Small picture of the routed layout
 picture-routed: final
 	ROUTED=1 DEF=$(BUILD)/final.def IMAGE=$(BUILD)/layout.png SRAM_LEF=$(SRAM_LEF) \
@@ -209,8 +315,11 @@ signoff-timing: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff_timing
 
-# Whole sign-off of the routed design, with the flow's own checks. Every
-# step runs, and the target fails at the end if any of them failed.
+# Whole sign-off of the routed base and of stepping B, with the flow's own
+# checks (SIGNOFF_ARGS=--record writes each run's figures to
+# runs/signoff.csv). Every step runs, and the target fails at the end if any
+# of them failed. A stepping B build that fails leaves no layout behind, so
+# that its touch count and sign-off fail rather than judge an older one.
 signoff: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
@@ -218,7 +327,11 @@ signoff: final
 	$(MAKE) --no-print-directory scan-flush || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory xcheck || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory targets || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory stepping-b || { touch $(BUILD)/signoff.failed; \
+		rm -f $(STEPPING_B)/final.odb $(STEPPING_B)/final.def $(STEPPING_B)/final.gds $(STEPPING_B)/stamps/stepping-b-gds; }
+	$(MAKE) --no-print-directory touch || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_stepping_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 # Scan, unknown-output and target checks. Each keeps its log under

@@ -68,12 +68,12 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +slots=63 +period_ns=11.428",
-   "+test=workload",
+   "+test=workload +period_ns=11.904",
    "+test=random +seed=1",
-   "+test=random +seed=2",
    "+test=reset_alone",
    "+test=reset_min",
    "+test=time_sync",
+   "+test=sync_breach",
    "+test=overflow",
    "+test=budget",
    "+test=one_link",

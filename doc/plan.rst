@@ -1072,6 +1072,51 @@ are estimates, because the SRAM has a typical view only and is taken at
      - 0.39% (7.1 mV)
      - 2% a rail
 
+Routing
+~~~~~~~
+
+Signals use met1 to met4. The global router takes the rails, straps, SRAM
+rings and SRAMs out of its capacity itself, so its layer adjustments only
+hold back the room that pin access takes. In the channels, placed at a
+density of 0.5, a 6.9 um gcell holds about 10 cell pins (441,000 pins on
+2.1 mm\ :sup:`2` of placed rows). The adjustments follow from the track
+length that those pins take against what each layer offers in a gcell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Layer
+     - Free track length a gcell
+     - Taken by pin access
+     - Adjustment
+   * - met1
+     - 15 tracks after the rails, 104 um
+     - a landing and its end spacing, about 2.4 um a pin, 24 um
+     - 0.25
+   * - met2
+     - 15 tracks, 104 um
+     - a via landing, about 2 um a pin, 20 um
+     - 0.2
+   * - met3
+     - 10 tracks, 69 um
+     - via landings of the nets that climb, about 6 um
+     - 0.1
+   * - met4
+     - 7.5 tracks less the straps, 48 um
+     - via landings of the longest nets, about 3 um
+     - 0.05
+
+The edge of each SRAM that carries pins lies 0.8 um inside a gcell, so that
+the gcells along the pins are nearly all channel: the south row's top edge
+0.8 um above a multiple of 6.9 um and the north row's bottom edge 0.8 um
+below one. Placement is held to 30% density in a 40 um band beside the outer
+SRAMs, where wires between the strips and the channels turn round the SRAM
+corners, and to 50% in the 40 um under each read port. Every estimate of the
+flow, from placement to global routing, follows the kit's slow-corner
+extraction rules, and a repair after detailed routing works on the extracted
+layout, because estimates from the platform's layer values had put 2.6 mm
+nets inside the slew limit that the extraction breaks.
 
 Stepping B
 ----------
@@ -1089,8 +1134,28 @@ frame is then 66 words in a 66.15-cycle window, and the margins above hold at
 87.5 MHz as their tables show. The paths that set the stepping B clock are the
 merge pick and refill, the transport from the SRAMs to the merge and the SRAM
 capture. The base keeps placement room beside them, so that the ECO can work
-there. The stepping B sign-off configuration uses the same limits with the
-new period, a frozen table and its own goal of 63 hits a frame.
+there.
+
+Stepping B needs no change of the RTL or the testbench. The frozen RTL,
+constraints and flow scripts stay as they are, so that make rebuilds the
+base database from them, and each timing round is a script in ``eco/`` that
+works on a copy of that database. An RTL or test change, if one is ever
+needed, goes into ``eco/`` as a patch that make applies to a copy of the
+sources, not to ``rtl/`` or ``tb/``.
+
+An instance counts as touched when it is added or removed, when its master
+changes (resized), or when its location or orientation changes (moved). Tap
+and fill cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``, ``fill_*`` and
+``decap_*``) are left out on both sides. The taps belong to the frozen
+floorplan, and each round removes the fill and places it again. The share
+is taken of the base's other instances, SRAMs and antenna diodes included
+(86,116 on the last base), and must not exceed 3%.
+
+The stepping B sign-off configuration uses the same limits with the new
+period, a frozen table, and goals of 63 hits a frame and a period of at most
+11.428 ns. The locked ``core_clk`` limit (11.904 ns) binds before the
+configuration's own entry, so the goal and the design's target period are
+what hold stepping B to 87.5 MHz.
 
 
 Verification
@@ -1110,7 +1175,10 @@ channel count of the top. A run is chosen by its ``+test`` value.
    * - ``workload``
      - All links at one hit a tick in one class with SLOTS = 60. It gives
        the throughput figure and the activity for power, and it is run again
-       at 63 slots with ``core_clk`` at 87.5 MHz for stepping B.
+       at 63 slots with ``core_clk`` at 87.5 MHz for stepping B. Stepping B's
+       own set runs the 60-slot workload at 84.0 MHz, because at 87.5 MHz a
+       63-word frame leaves about three idle cycles in each window, which
+       the rule of at most one between full frames rejects.
    * - ``random``
      - Random traffic with register writes during it, seed 1
    * - ``reset_alone``

@@ -26,7 +26,7 @@ step() {
 }
 
 # Function checks of the sign-off
-step signoff_function signoff run signoff/hit_concentrator.toml --only lock,design,bench,mutants
+step signoff_function signoff run signoff/hit_concentrator.toml --only lock,design,bench,mutants,coverage
 
 # Flow through global placement, its checks and their self-tests
 step flow make ci-flow
@@ -35,6 +35,9 @@ step flow_selftest make check-selftest
 # Equivalence of the placed netlist with the RTL, and its self-test
 step equivalence make equiv
 step equivalence_selftest make equiv-selftest
+
+# Stepping B touch count on its spoiled inputs
+step touch_selftest make touch-selftest
 
 # Constraints and taps of the placed design
 step early make early
