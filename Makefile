@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
+.PHONY: worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -299,6 +299,16 @@ REPORTS := $(ORFS_HOME)/reports/sky130hd/$(TOP)/base
 congestion-map: grt
 	python3 scripts/congestion_map.py $(BUILD)/placed.def $(SRAM_LEF) \
 		$$(ls -t $(REPORTS)/congestion*.rpt | head -1) $(BUILD)/congestion.png
+
+# Worst ten setup paths at ss and hold paths at ff in functional mode, from
+# the last whole sign-off of each revision
+worst-paths:
+	for name in $(TOP) $(TOP)_stepping_b; do \
+		for check in "max ss_100C_1v60" "min ff_n40C_1v95"; do \
+			set -- $$check; \
+			python3 scripts/worst_paths.py build/signoff/$$name/timing/func/$$2/sta.tsv $$1 10 || exit 1; \
+		done; \
+	done
 
 # Small picture of the routed layout
 picture-routed: final

@@ -48,6 +48,6 @@ if {[info exists ::env(GRID)]} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
-        -resolution 4.0 $::env(IMAGE)
+        -resolution 2.5 $::env(IMAGE)
 }
 puts "picture: wrote $::env(IMAGE)"
