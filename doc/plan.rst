@@ -1002,9 +1002,17 @@ Regions
      - Framer, CRC and output registers by the ``out_*`` pins
 
 Each SRAM's write data faces its outer channel and its read data faces the
-middle channel, so the eight read streams run east between the two rows and
-converge at the merge. The transport from the SRAM of link 0 to the merge is
-about 2.2 mm, which one repeated stage covers within a cycle.
+middle channel, so the eight read streams run between the two rows and meet
+at the merge.
+
+The regions are not fenced, and the placer puts some units elsewhere than
+the table shows. In the routed base of the release the window budget, merge
+and framer sit in the middle of the middle channel, where the eight streams
+meet, the register file in its east half, and the prefetch FIFOs in the west
+strip and the west end of the channel. The capture flops of links 0 to 3
+stand beside their hit pipelines in the north channel rather than by their
+west pins, about 1.2 mm away, which the input budget of 10.6 ns leaves room
+for.
 
 The port 1 address pins of the SRAM lie in three groups. In orientation N,
 ``addr1[7:4]`` is at the bottom east corner, ``addr1[3:1]`` low on the east
