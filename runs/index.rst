@@ -6,8 +6,10 @@ slacks are at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in
 functional mode, in ns. Placement figures use estimated wires and ideal
 clocks, later figures propagated clocks and extracted parasitics. Overflow
 is that of global routing against the capacity left by the layer
-adjustments (met1 0.6, met2 0.45, met3 0.2, met4 0.15); detailed routing
-finished with no violation in both routed runs.
+adjustments: met1 0.6, met2 0.45, met3 0.2 and met4 0.15 up to commit
+44dc514, and 0.25, 0.2, 0.1 and 0.05, derived in the plan's section
+Routing, from the runs of ``base_classes.rst`` on. Detailed routing finished
+with no violation in every routed run.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +95,39 @@ finished with no violation in both routed runs.
      - not read
      - 0
      - 4 instances touched
+   * - ``base_classes.rst`` (whole run of the last layout before)
+     - 44dc514
+     - GDS, whole sign-off
+     - +0.693
+     - 0
+     - +0.080
+     - 29,044 (adjusted capacity)
+     - 0
+     - cells 1,053,215
+   * - ``base_classes.rst`` (layout 1)
+     - 1cf041f with the estimates and adjustments of 19fb8cc to d45922a
+     - GDS, timing groups of the sign-off
+     - +0.915
+     - 0
+     - +0.121
+     - 49
+     - 0
+     - not read
+   * - ``base_classes.rst`` (layouts 2 to 9)
+     - steps towards d45922a, each described in the record
+     - global route, layout 8 to GDS
+     - +0.916 (layout 8)
+     - 0
+     - +0.105 (layout 8)
+     - 23 to 103
+     - 0
+     - not read
+   * - ``base_classes.rst`` (release base)
+     - d45922a
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.916
+     - 0
+     - +0.105
+     - 41
+     - 0
+     - cells 1,061,955

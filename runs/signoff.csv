@@ -2,16 +2,16 @@ name,figure,value
 hit_concentrator,bench_frame_hits,60
 hit_concentrator,bench_load_end_ns,19906
 hit_concentrator,bench_load_start_ns,4787
-hit_concentrator,cell_area_um2,1.05322e+06
+hit_concentrator,cell_area_um2,1.06195e+06
 hit_concentrator,core_area_um2,5.01886e+06
 hit_concentrator,die_area_um2,5.11645e+06
 hit_concentrator,excepted_endpoints,1614
 hit_concentrator,exceptions,15
-hit_concentrator,hold_slack_ns,0.07962
+hit_concentrator,hold_slack_ns,0.105111
 hit_concentrator,max_delays_ns,10
 hit_concentrator,period_ns,11.904
-hit_concentrator,power_mw,154.993
-hit_concentrator,setup_slack_ns,0.692555
+hit_concentrator,power_mw,158.841
+hit_concentrator,setup_slack_ns,0.915887
 hit_concentrator,synth_cells,71824
 hit_concentrator,timed_endpoints,95260
-hit_concentrator,wire_length_um,6.46951e+06
+hit_concentrator,wire_length_um,6.12883e+06
