@@ -12,25 +12,10 @@ controls to the north. The behaviour at the ports and registers is given in
 the hit concentrator interface specification, and the design behind it in
 the hit concentrator plan.
 
-The figures in these notes come from the runs below, each named by the
-commit whose layout it measured. The release sign-off of both revisions has
-not been run yet, so its figures are left open in the tables.
-
-============================  =======  ======================================
-Run                           Commit   What it measured
-============================  =======  ======================================
-Whole sign-off of the base    5354d5b  every check of the sign-off on the
-                                       routed base, with the scan flush
-                                       (record Whole sign-off of the routed
-                                       base)
-Base closure, layout 6        44dc514  the sign-off's timing groups on the
-                                       last base layout (record Closing the
-                                       misses of the base after its whole
-                                       sign-off)
-Stepping B round 1            44dc514  the timing groups and frozen check of
-                                       stepping B on that base, third try
-                                       (record Stepping B, round 1)
-============================  =======  ======================================
+The figures in these notes come from the release sign-off of each
+revision, made by ``make signoff`` on the release layouts, which the run
+records in ``runs/`` describe (records Closing the slew, clock-slew and
+congestion classes of the base, and Stepping B at release).
 
 Figures that rest on the SRAM's typical-only view are estimates. This holds
 for the power and IR drop figures, and for every timing arc through an SRAM,
@@ -46,8 +31,7 @@ SRAM placement, the pins, the power grid and the clock tree, so one chip
 floorplan serves both. Stepping B is the routed base after timing ECO rounds
 of cell resizing and buffer insertion, which may touch at most 3% of the
 base instances, and its frozen check compares pins, outline, placement and
-clock tree with the base. The latest slacks are those of the base closure
-and of stepping B round 1.
+clock tree with the base.
 
 ==========================  ======================  ========================
 Item                        Base                    Stepping B
@@ -59,12 +43,10 @@ SLOTS register              60, the reset value     63, written by software
 Built by                    ``make final``          ``make stepping-b``
 Layout                      ``build/flow/final.*``  ``build/stepping_b/final.*``
 Hand-off views              ``build/handoff/base``  ``build/handoff/stepping_b``
-Instances touched           none                    4 of 86,116
-Setup slack at ss, latest   +0.693 ns               +0.217 ns
-Hold slack at ff, latest    +0.080 ns               +0.088 ns
-Setup slack at ss, release  TBD                     TBD
-Hold slack at ff, release   TBD                     TBD
-Release sign-off verdict    TBD                     TBD
+Instances touched           none                    15 of 88,421
+Setup slack at ss           +0.916 ns               +0.440 ns
+Hold slack at ff            +0.105 ns               +0.108 ns
+Release sign-off verdict    SIGNOFF PASS            SIGNOFF PASS
 ==========================  ======================  ========================
 
 The base ships first, because the trigger board's receiver is qualified at
@@ -158,12 +140,25 @@ Clock                     Period (ns)  Frequency  Setup        Hold
 
 ``core_clk`` runs the hit pipelines, ring buffers, readout, merge, framer and
 registers, ``exp_clk`` the link capture and window timer, and ``fabric_clk``
-the AHB-Lite slave. The clock trees were built for 0.15 ns slew, and the sign-off holds every
-clock pin to 150 ps at the typical corner. In the whole sign-off of the
-base, ``core_clk`` had 0.352 ns skew and 2.817 ns latency, and the port
-registers 0.238 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
+the AHB-Lite slave. The clock trees were built for 0.15 ns slew at the
+slow corner, and the sign-off holds every clock pin to 150 ps at the typical
+corner, where the release base reaches 117.9 ps. In the release sign-off of
+the base, ``core_clk`` had 0.494 ns skew and 3.345 ns mean latency at
+ss_100C_1v60, and its port registers 0.125 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
 the ring buffer logic of each link, which also clocks its SRAM, and on the
 framer.
+
+
+Time sync
+---------
+
+Your board must send ``time_sync`` as a pulse of 1 to 12 ticks, with at
+least 24 ticks (567 ns) from the end of one pulse to the start of the next.
+A sync on ticks 1 to 11 after a window opens is ignored. Syncs closer than
+24 ticks behind loaded frames can overflow the merge's frame descriptor
+queue and send one corrupted frame, a known defect of this release (hit
+concentrator interface specification, section Time syncs closer than 24
+ticks).
 
 
 Port budgets
@@ -177,9 +172,12 @@ limits (``signoff/hit_concentrator.limits.toml``) and of the configurations
 the block, counted from the clock edge as it arrives at the block's
 registers (the mean arrival of its tree) rather than at the clock pin. At
 chip level every budget is therefore shifted by the block's own clock
-latency, which was 2.817 ns on ``core_clk`` in the whole sign-off of the
-base. The netlist with its SPEF includes the latency, and you must check
-that the Liberty views you time with include it as well.
+latency, which was 3.345 ns on ``core_clk`` at ss_100C_1v60 in the release
+sign-off of the base. The netlist with its SPEF and the Liberty views of
+``make handoff`` include the latency. The SDC of the hand-off views gives
+the budgets from the clock edge at the port, so if you time the block flat
+with that SDC, shift its port delays by the latency first (the hand-off
+views' notes give the figures).
 
 ===================================  ==========  =========  ================
 Ports                                Clock       ``func``,  ``shift``, max
@@ -261,12 +259,12 @@ edge.
 =======  ==========================  ==================  =====================
 Pin      Voltage (ss, tt, ff)        Pins at release     Pin shapes
 =======  ==========================  ==================  =====================
-``VDD``  1.60 V, 1.80 V, 1.95 V      TBD                 1.6 x 4.0 um at each
+``VDD``  1.60 V, 1.80 V, 1.95 V      one, 672 shapes     1.6 x 4.0 um at each
                                                          strap end, met5 on
                                                          the west and east
                                                          edges, met4 on the
                                                          north and south
-``VSS``  0 V                         TBD                 as ``VDD``
+``VSS``  0 V                         one, 672 shapes     as ``VDD``
 =======  ==========================  ==================  =====================
 
 The grid is built by ``flow/pdn.tcl``. Signals are routed on met1 to met4
@@ -292,23 +290,21 @@ met4 and met5   ring        1.6 um     one per   2.0 um from the SRAM inside
 Power and IR drop
 -----------------
 
-The whole sign-off of the base measured power and static IR drop at the
-typical corner with the activity of the testbench's workload run, in which
-every link is loaded beyond the slot count. Each SRAM is taken at 5 mW with
-both ports active in addition to its Liberty power, so these figures are
-estimates. The IR drop limit is 2% on each rail and counts from the block's
-supply pins. It is the block's share alone, and the drop of the chip's grid
-up to those pins adds to it.
+The release sign-off of each revision measured power and static IR drop at
+the typical corner with the activity of the testbench's workload run, in
+which every link is loaded beyond the slot count. Each SRAM is taken at
+5 mW with both ports active in addition to its Liberty power, so these
+figures are estimates. The IR drop limit is 2% on each rail and counts from
+the block's supply pins. It is the block's share alone, and the drop of the
+chip's grid up to those pins adds to it.
 
-==============================  ===============  ============  ==============
-Figure                          Base, whole      Base,         Stepping B,
-                                sign-off         release       release
-                                (estimate)
-==============================  ===============  ============  ==============
-Power at the workload           152.1 mW         TBD           TBD
-Of which the eight SRAMs        52.0 mW          TBD           TBD
-Static IR drop, worst rail      0.37% (6.7 mV)   TBD           TBD
-==============================  ===============  ============  ==============
+==============================  ================  ================
+Figure (estimate)               Base              Stepping B
+==============================  ================  ================
+Power at the workload           158.8 mW          162.3 mW
+Of which the eight SRAMs        52.0 mW           52.1 mW
+Static IR drop, worst rail      0.38% (6.78 mV)   0.38% (6.89 mV)
+==============================  ================  ================
 
 
 Scan test
@@ -340,23 +336,20 @@ In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
 Open items
 ----------
 
-Neither revision is signed off yet. The items below are listed in
-``signoff/pending`` or in the README, and the release sign-off will either
-clear them or keep them with their figures.
+Both revisions are signed off (SIGNOFF PASS). The items below stand in
+``signoff/pending`` or in the README.
 
-* The whole sign-off of the base (commit 5354d5b) ended SIGNOFF FAIL on one
-  antenna net and six pins of the scan-enable tree. Both are mended in the
-  flow, and no whole run has been made of the last layout.
-* On the last base layout (base closure) 10 pins exceed the 1.5 ns slew
-  limit at ss_100C_1v60 in both modes, the worst ``_074325_/A2`` at
-  1.972 ns, among them the clock pins of the link 4 SRAM.
-* On the same layout 37 of 19,075 clock pins reach up to 151.65 ps at the
-  typical corner against 150 ps, behind the ring buffer clock gates.
-* Stepping B carries both slew misses of the base, because its clock tree is
-  frozen and its round resizes only failing setup and hold paths. Its
-  testbench, equivalence, layout, DRC and LVS checks have not been run.
-* The power and IR drop figures of both revisions rest on the SRAM's
-  typical view and its 5 mW estimate.
+* Time syncs closer than 24 ticks behind loaded frames can corrupt one
+  frame (section Time sync above). The run that shows it fails and is kept
+  outside the sign-off's run list.
+* Global routing ends 41 tracks over the router's adjusted capacity, a few
+  tracks at a time near the SRAM corners. Every such gcell edge still has
+  free tracks and detailed routing is clean, so nothing of it reaches the
+  views.
+* The power and IR drop figures and every timing arc through an SRAM rest
+  on the SRAM's typical view, with its 5 mW estimate for power.
+* The GDS carries its pin shapes on datatype 16 only. Copy them to the pin
+  datatype that your top-level flow reads before you route to them.
 * One mutant of the window control survives, and the equivalence self-test
   catches its CRC gate case only as an undecided proof. Neither changes
   what you see at the ports.

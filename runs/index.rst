@@ -131,3 +131,12 @@ with no violation in every routed run.
      - 41
      - 0
      - cells 1,061,955
+   * - ``stepping_b_release.rst``
+     - d45922a, round of 11d0e3c
+     - stepping B GDS, whole sign-off, SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.108
+     - routing frozen
+     - 0
+     - 15 instances touched

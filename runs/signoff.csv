@@ -15,3 +15,19 @@ hit_concentrator,setup_slack_ns,0.915887
 hit_concentrator,synth_cells,71824
 hit_concentrator,timed_endpoints,95260
 hit_concentrator,wire_length_um,6.12883e+06
+hit_concentrator_stepping_b,bench_frame_hits,63
+hit_concentrator_stepping_b,bench_load_end_ns,19906
+hit_concentrator_stepping_b,bench_load_start_ns,4787
+hit_concentrator_stepping_b,cell_area_um2,1.062e+06
+hit_concentrator_stepping_b,core_area_um2,5.01886e+06
+hit_concentrator_stepping_b,die_area_um2,5.11645e+06
+hit_concentrator_stepping_b,excepted_endpoints,1614
+hit_concentrator_stepping_b,exceptions,15
+hit_concentrator_stepping_b,hold_slack_ns,0.108492
+hit_concentrator_stepping_b,max_delays_ns,10
+hit_concentrator_stepping_b,period_ns,11.428
+hit_concentrator_stepping_b,power_mw,162.294
+hit_concentrator_stepping_b,setup_slack_ns,0.439887
+hit_concentrator_stepping_b,synth_cells,71824
+hit_concentrator_stepping_b,timed_endpoints,95260
+hit_concentrator_stepping_b,wire_length_um,6.1289e+06
