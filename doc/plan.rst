@@ -967,11 +967,11 @@ rows and sites.
      - 2770.32 x 1846.88 um and 2749.88 x 1825.12 um
    * - Utilization with taps and SRAMs at the floorplan
      - 47.92% and 47.82%
-   * - Cells after placement, repair and clock trees (whole sign-off of the
-       routed base)
-     - 84,637 cells of 1,041,501 um\ :sup:`2`, taps and fill not counted
+   * - Cells after placement, repair and clock trees (release sign-off of
+       the base)
+     - 88,413 cells of 1,061,955 um\ :sup:`2`, taps and fill not counted
    * - Utilization at sign-off, with taps and SRAMs
-     - 52.3%
+     - 52.7%
 
 Regions
 ~~~~~~~
@@ -1058,26 +1058,26 @@ die edges, where the pad ring's core supply meets it. The static IR drop must
 stay within 2% on each rail, with each SRAM taken at 5 mW with both ports
 active.
 
-The whole sign-off of the routed base gives the figures below, at the
+The release sign-off of each revision gives the figures below, at the
 typical corner and with the activity of the testbench's workload run. They
 are estimates, because the SRAM has a typical view only and is taken at
 5 mW each in addition to its Liberty power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 40 20
 
    * - Figure
-     - Value
+     - Base, stepping B
      - Limit
    * - Power at the workload
-     - 151.1 mW
+     - 158.8 mW, 162.3 mW
      -
    * - Power of the eight SRAMs, included above
-     - 52.0 mW
+     - 52.0 mW, 52.1 mW
      -
    * - Static IR drop, worst rail
-     - 0.39% (7.1 mV)
+     - 0.38% (6.78 mV), 0.38% (6.89 mV)
      - 2% a rail
 
 Routing
