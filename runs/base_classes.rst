@@ -193,6 +193,7 @@ passed and none open. The placement (``placement.png``) and the routed layout
      - 1,062,000 um2, 6.13 m
 
 The bench, mutant and coverage checks of this run used the run list before
-``sync_breach`` replaced the second random seed. Those three checks passed on
-the new list too, in runs of their own (``--only design,bench``,
-``--only mutants``, ``--only coverage``) and in CI.
+``sync_breach`` replaced the second random seed. A later
+``signoff run --release`` of the same layout on the release list
+(``excerpts/release_base.txt``) passed all 30 checks, the recorded figures
+among them.

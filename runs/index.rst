@@ -140,3 +140,12 @@ with no violation in every routed run.
      - routing frozen
      - 0
      - 15 instances touched
+   * - ``base_classes.rst``, ``stepping_b_release.rst`` (release bars)
+     - ba76ad1
+     - ``signoff run --release`` of both revisions, SIGNOFF PASS
+     - +0.916, +0.440
+     - 0
+     - +0.105, +0.108
+     - 41
+     - 0
+     - as above

@@ -110,3 +110,7 @@ synthesized netlist that the base was built from. The touch count was 15 of
 The placement and routed pictures of the base (``placement.png``,
 ``layout.png``) stand for stepping B too, since its placement is frozen and
 the round added 11 buffers.
+
+A later ``signoff run --release`` of stepping B
+(``excerpts/release_stepping_b.txt``) passed all 31 checks, its recorded
+figures among them.
