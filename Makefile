@@ -40,7 +40,9 @@ define stage
 	fi
 endef
 
-.PHONY: worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
+QUEUE_FIX := build/queue_fix
+
+.PHONY: signoff-release-1.0 worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -244,10 +246,12 @@ touch-selftest:
 	@mkdir -p build/touch_cases; failed=0; \
 	for case in $(TOUCH_CASES); do \
 		name=$$(basename $$case); \
-		tclsh scripts/count_touched.tcl $$case/base.def $$case/eco.def > build/touch_cases/$$name.log 2>&1; \
+		limit=$$(cat $$case/limit 2>/dev/null); \
+		tclsh scripts/count_touched.tcl $$case/base.def $$case/eco.def "" $$limit > build/touch_cases/$$name.log 2>&1; \
 		status=$$?; \
 		verdict="$$status $$(tail -1 build/touch_cases/$$name.log)"; \
-		expect=$$(cat $$case/expect); \
+		expect=$$(cat $$case/expect 2>/dev/null); \
+		[ -n "$$expect" ] || { echo "touch-selftest: $$name: FAIL, no expect file"; failed=1; continue; }; \
 		case "$$verdict" in \
 		"$$expect"*) echo "touch-selftest: $$name: PASS, $$verdict";; \
 		*) echo "touch-selftest: $$name: FAIL, gave '$$verdict', expected '$$expect'"; failed=1;; \
@@ -330,7 +334,22 @@ signoff-timing: final
 # runs/signoff.csv). Every step runs, and the target fails at the end if any
 # of them failed. A stepping B build that fails leaves no layout behind, so
 # that its touch count and sign-off fail rather than judge an older one.
+# Release 1.1: release 1.0's base, the functional ECO, stepping B on it,
+# the touch counts, the project's own checks and both whole sign-offs
 signoff: final
+	@rm -f $(QUEUE_FIX)/signoff.failed
+	@mkdir -p $(QUEUE_FIX)
+	$(MAKE) --no-print-directory ci-flow || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory queue-fix-final || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory queue-fix-stepping-b || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory queue-fix-touch || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
+	signoff run signoff/$(TOP)_queue_fix.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(QUEUE_FIX)/signoff.failed
+	signoff run signoff/$(TOP)_stepping_b_queue_fix.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(QUEUE_FIX)/signoff.failed
+	@test ! -f $(QUEUE_FIX)/signoff.failed
+
+# Release 1.0: its base and stepping B, their checks and whole sign-offs
+signoff-release-1.0: final
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory ci-flow || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory equiv || touch $(BUILD)/signoff.failed
@@ -437,3 +456,125 @@ clean-flow:
 # placement with its checks, equivalence and the early sign-off
 ci:
 	scripts/ci.sh
+
+# Release 1.1: the frame queue fix as a patch on a copy of the frozen sources
+QUEUE_FIX_SRC := $(QUEUE_FIX)/src
+QUEUE_FIX_PATCHES := $(wildcard eco/queue_fix*.patch)
+
+.PHONY: queue-fix-src
+queue-fix-src:
+	$(call stage,queue-fix-src,$(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(QUEUE_FIX_PATCHES),\
+		rm -rf $(QUEUE_FIX_SRC) && mkdir -p $(QUEUE_FIX_SRC) && cp -r rtl model tb $(QUEUE_FIX_SRC)/ && \
+		for patch_file in $(QUEUE_FIX_PATCHES); do patch -s -p1 -d $(QUEUE_FIX_SRC) < $$patch_file || exit 1; done && \
+		echo "queue-fix-src: $(QUEUE_FIX_PATCHES) applied")
+
+# Synthesis of the patched RTL, the netlist that release 1.1's layouts equal
+QUEUE_FIX_RTL = $(addprefix $(QUEUE_FIX_SRC)/,$(RTL_FILES))
+QUEUE_FIX_SYNTH := $(QUEUE_FIX)/synth/$(TOP).v
+
+.PHONY: queue-fix-synth
+queue-fix-synth: private SYNTH_NETLIST := $(QUEUE_FIX_SYNTH)
+queue-fix-synth: private SYNTH_STAT := $(QUEUE_FIX)/synth/$(TOP).stat
+queue-fix-synth: private RTL_FILES := $(QUEUE_FIX_RTL)
+queue-fix-synth: queue-fix-src views
+	$(call stage,queue-fix-synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SRAM_LIB),\
+		mkdir -p $(QUEUE_FIX)/synth && \
+		$(synth_run) > $(QUEUE_FIX)/synth/synth.log 2>&1 || { tail -20 $(QUEUE_FIX)/synth/synth.log; exit 1; }; \
+		mv $(QUEUE_FIX_SYNTH).tmp $(QUEUE_FIX_SYNTH) && tail -4 $(QUEUE_FIX)/synth/synth.log,\
+		core period $(SYNTH_CORE_PERIOD))
+
+# Functional ECO of the queue fix on the routed release 1.0 base: edits,
+# placement of the new cells, routing of the changed nets and timing repair
+QUEUE_FIX_ECO := $(QUEUE_FIX)/eco
+QUEUE_FIX_FILES := eco/queue_fix.tcl eco/load.tcl eco/queue_fix.patch $(CONSTRAINTS) flow/pre_global_route.tcl flow/routing_layers.tcl
+
+.PHONY: queue-fix-eco
+queue-fix-eco: final queue-fix-synth
+	$(call stage,queue-fix-eco,$(BUILD)/final.odb $(QUEUE_FIX_FILES),\
+		mkdir -p $(QUEUE_FIX_ECO) && \
+		$(call queue_fix_run,$(BUILD)/final.odb,$(QUEUE_FIX_ECO)) > $(QUEUE_FIX_ECO)/eco.log 2>&1 || { tail -20 $(QUEUE_FIX_ECO)/eco.log; exit 1; }; \
+		grep '^eco:' $(QUEUE_FIX_ECO)/eco.log)
+
+# Slew and antenna repair on the extracted wires, metal fill and GDS
+QUEUE_FIX_ORFS := $(QUEUE_FIX)/orfs
+QUEUE_FIX_RESULTS := $(QUEUE_FIX_ORFS)/results/sky130hd/$(TOP)/queue_fix
+
+.PHONY: queue-fix-final
+queue-fix-final: queue-fix-eco
+	$(call stage,queue-fix-repair,$(QUEUE_FIX_ECO)/eco.odb flow/slew_repair.tcl flow/antenna_repair.tcl flow/antenna_check.tcl $(SRAM_LEF),\
+		cp $(QUEUE_FIX_ECO)/eco.odb $(QUEUE_FIX_ECO)/repaired.odb && \
+		mkdir -p $(QUEUE_FIX_ECO)/slew_repair $(QUEUE_FIX_ECO)/antenna && \
+		$(call slew_repair_run,$(QUEUE_FIX_ECO)/repaired.odb,$(QUEUE_FIX_ECO)/slew_repair) > $(QUEUE_FIX_ECO)/slew_repair/repair.log 2>&1 \
+			|| { tail -20 $(QUEUE_FIX_ECO)/slew_repair/repair.log; exit 1; }; \
+		grep '^slew_repair:' $(QUEUE_FIX_ECO)/slew_repair/repair.log && \
+		$(call antenna_repair_run,$(QUEUE_FIX_ECO)/repaired.odb,$(QUEUE_FIX_ECO)/antenna) > $(QUEUE_FIX_ECO)/antenna/repair.log 2>&1 \
+			|| { tail -20 $(QUEUE_FIX_ECO)/antenna/repair.log; exit 1; }; \
+		grep '^antenna_repair:' $(QUEUE_FIX_ECO)/antenna/repair.log)
+	$(call stage,queue-fix-final,$(QUEUE_FIX_ECO)/repaired.odb eco/finish.tcl,\
+		$(call finish_run,$(QUEUE_FIX_ECO)/repaired.odb,$(QUEUE_FIX_ECO)) > $(QUEUE_FIX_ECO)/finish.log 2>&1 \
+			|| { tail -20 $(QUEUE_FIX_ECO)/finish.log; exit 1; }; \
+		grep '^finish:' $(QUEUE_FIX_ECO)/finish.log && \
+		mkdir -p $(QUEUE_FIX_RESULTS) $(QUEUE_FIX_ORFS)/logs/sky130hd/$(TOP)/queue_fix && \
+		cp $(QUEUE_FIX_ECO)/final.def $(QUEUE_FIX_RESULTS)/6_final.def && \
+		$(call orfs_merge,$(QUEUE_FIX_ORFS),queue_fix) && \
+		cp $(QUEUE_FIX_RESULTS)/6_final.gds $(QUEUE_FIX_ECO)/final.gds)
+
+# Stepping B of release 1.1: the timing round on the fixed base
+QUEUE_FIX_STEPPING_B := $(QUEUE_FIX)/stepping_b
+QUEUE_FIX_STEPPING_B_ORFS := $(QUEUE_FIX_STEPPING_B)/orfs
+QUEUE_FIX_STEPPING_B_RESULTS := $(QUEUE_FIX_STEPPING_B_ORFS)/results/sky130hd/$(TOP)/queue_fix_stepping_b
+
+.PHONY: queue-fix-stepping-b
+queue-fix-stepping-b: queue-fix-final
+	$(call stage,queue-fix-stepping-b-round1,$(QUEUE_FIX_ECO)/final.odb $(ECO_FILES),\
+		mkdir -p $(QUEUE_FIX_STEPPING_B)/round1 && rm -f $(QUEUE_FIX_STEPPING_B)/base_cells.txt && \
+		$(call eco_round_run,1,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_STEPPING_B)/round1,,$(QUEUE_FIX_STEPPING_B)/base_cells.txt) \
+			> $(QUEUE_FIX_STEPPING_B)/round1/round.log 2>&1 || { tail -20 $(QUEUE_FIX_STEPPING_B)/round1/round.log; exit 1; }; \
+		grep '^eco:' $(QUEUE_FIX_STEPPING_B)/round1/round.log)
+	$(call stage,queue-fix-stepping-b-gds,$(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B)/round1/eco.odb,\
+		mkdir -p $(QUEUE_FIX_STEPPING_B_RESULTS) $(QUEUE_FIX_STEPPING_B_ORFS)/logs/sky130hd/$(TOP)/queue_fix_stepping_b && \
+		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B_RESULTS)/6_final.def && \
+		$(call orfs_merge,$(QUEUE_FIX_STEPPING_B_ORFS),queue_fix_stepping_b) && \
+		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.odb $(QUEUE_FIX_STEPPING_B)/final.odb && \
+		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B)/final.def && \
+		cp $(QUEUE_FIX_STEPPING_B_RESULTS)/6_final.gds $(QUEUE_FIX_STEPPING_B)/final.gds)
+
+# Instances that the functional ECO touched in the release 1.0 base (at most
+# 1%), and that stepping B of release 1.1 touched in the fixed base (at most 3%)
+.PHONY: queue-fix-touch
+queue-fix-touch:
+	tclsh scripts/count_touched.tcl $(BUILD)/final.def $(QUEUE_FIX_ECO)/final.def $(QUEUE_FIX_ECO)/touched_base.txt 1
+	tclsh scripts/count_touched.tcl $(QUEUE_FIX_ECO)/final.def $(QUEUE_FIX_STEPPING_B)/final.def $(QUEUE_FIX_STEPPING_B)/touched.txt 3
+
+# The project's own checks on the release 1.1 layouts and patched RTL
+QUEUE_FIX_DFT := $(QUEUE_FIX)/dft
+
+.PHONY: queue-fix-checks queue-fix-equiv queue-fix-scan-flush queue-fix-xcheck queue-fix-targets
+queue-fix-checks: queue-fix-equiv queue-fix-scan-flush queue-fix-xcheck queue-fix-targets
+
+queue-fix-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
+queue-fix-equiv:
+	$(call equiv_run,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX)/equiv)
+	$(call equiv_run,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_STEPPING_B)/equiv)
+
+queue-fix-scan-flush:
+	$(call dft_check,queue-fix-scan-flush base,\
+		$(call scan_netlist_run,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_DFT)/flush) && \
+		$(call scan_flush_run,$(QUEUE_FIX_DFT)/flush/netlist.v,$(QUEUE_FIX_DFT)/flush),\
+		$(QUEUE_FIX_DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
+	$(call dft_check,queue-fix-scan-flush stepping B,\
+		$(call scan_netlist_run,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_DFT)/flush_b) && \
+		$(call scan_flush_run,$(QUEUE_FIX_DFT)/flush_b/netlist.v,$(QUEUE_FIX_DFT)/flush_b),\
+		$(QUEUE_FIX_DFT)/flush_b/scan_flush.log,^SCAN FLUSH PASS)
+
+queue-fix-xcheck:
+	$(call dft_check,queue-fix-xcheck,\
+		$(call xcheck_run,$(QUEUE_FIX_RTL)),\
+		$(QUEUE_FIX_DFT)/xcheck/xcheck.log,^XCHECK PASS)
+
+queue-fix-targets: private RESULTS := $(QUEUE_FIX_ECO)
+queue-fix-targets:
+	ln -sfn ss_100C_1v60.spef $(QUEUE_FIX_ECO)/6_final.spef
+	$(call dft_check,queue-fix-targets,\
+		$(call targets_run,$(QUEUE_FIX_ECO)/final.odb),\
+		$(QUEUE_FIX_DFT)/targets/targets.log,^check_targets: PASS)

@@ -1,4 +1,4 @@
-# Stepping B touch count
+# Touch count of an ECO
 
 set limit_percent 3
 set skipped_masters {^sky130_fd_sc_hd__(tapvpwrvgnd_1|fill_[0-9]+|decap_[0-9]+)$}
@@ -76,10 +76,11 @@ proc read_instances {path} {
 }
 
 if {[llength $argv] < 2} {
-    puts "usage: tclsh scripts/count_touched.tcl BASE.def STEPPING_B.def \[LIST\]"
+    puts "usage: tclsh scripts/count_touched.tcl BASE.def ECO.def \[LIST\] \[LIMIT_PERCENT\]"
     exit 1
 }
-lassign $argv base_path eco_path list_path
+lassign $argv base_path eco_path list_path limit
+if {$limit ne ""} { set limit_percent $limit }
 
 # Read both layouts
 lassign [read_instances $base_path] base_design base_units base
