@@ -154,11 +154,37 @@ Time sync
 
 Your board must send ``time_sync`` as a pulse of 1 to 12 ticks, with at
 least 24 ticks (567 ns) from the end of one pulse to the start of the next.
-A sync on ticks 1 to 11 after a window opens is ignored. Syncs closer than
-24 ticks behind loaded frames can overflow the merge's frame descriptor
-queue and send one corrupted frame, a known defect of this release (hit
-concentrator interface specification, section Time syncs closer than 24
-ticks).
+A sync on ticks 1 to 11 after a window opens is ignored. With this spacing
+no frame is lost.
+
+A board that sends syncs closer than 24 ticks can make the block drop
+frames, following the rules of the hit concentrator interface specification,
+section Time syncs closer than 24 ticks. A dropped frame is left out whole,
+and every frame that goes out is complete and correct, so your receiver
+never has to discard a frame because of a drop. The block recovers by
+itself, and no reset is needed.
+
+A window's frame is dropped when it finds four frames waiting, even if the
+oldest of them starts in that cycle, two core cycles before its header
+appears. Release 1.0 kept such a window's frame, so release 1.1 can drop
+frames at 18 to 22 ticks, where release 1.0 queued four frames in
+simulation and lost none. A board that lost no frame below 24 ticks with
+release 1.0 can therefore lose frames with release 1.1.
+
+Your receiver finds the drops in the frame sequence number of each header,
+which counts window closes, dropped ones included. A step of more than one
+from one frame to the next means that the windows closed between those two
+frames lost their frames, in the order in which they closed. Their window
+numbers are not in the stream. When the frame of a resync window is dropped,
+the window numbers restart without a frame that has the first bit set.
+
+Software sees the lost hits in the counters. The stored hits of a dropped
+window are added to the BUDGET counter of their link, on top of the hits cut
+by the slot budget. Over a long stretch of frames, the sum of the BUDGET
+increments of the eight links less the cut hits of the frames received
+(trailer stored count less header hit count) gives the stored hits lost to
+drops. A dropped blank window carries no hits, so it shows only in the
+sequence numbers.
 
 
 Port budgets
@@ -316,7 +342,9 @@ placement. Each runs down one strip of the die and back, so both of its
 ends lie by the scan pins on the north edge. The SRAMs are outside the
 chains, and the block holds no memory self-test. The chain lengths below
 are those of the whole sign-off of the base, whose scan flush shifted a
-pattern through every chain of the routed netlist.
+pattern through every chain of the routed netlist. Release 1.1 adds 72
+``core_clk`` flops and stitches them all into one of chains 0 to 5 (hit
+concentrator plan, section Release 1.1 layouts).
 
 =======  ==============  ====================  ==============================
 Chain    Clock           Flops                 Ports
@@ -339,9 +367,6 @@ Open items
 Both revisions are signed off (SIGNOFF PASS). The items below stand in
 ``signoff/pending`` or in the README.
 
-* Time syncs closer than 24 ticks behind loaded frames can corrupt one
-  frame (section Time sync above). The run that shows it fails and is kept
-  outside the sign-off's run list.
 * Global routing ends 41 tracks over the router's adjusted capacity, a few
   tracks at a time near the SRAM corners. Every such gcell edge still has
   free tracks and detailed routing is clean, so nothing of it reaches the
@@ -353,3 +378,35 @@ Both revisions are signed off (SIGNOFF PASS). The items below stand in
 * One mutant of the window control survives, and the equivalence self-test
   catches its CRC gate case only as an undecided proof. Neither changes
   what you see at the ports.
+
+
+Errata of release 1.0
+---------------------
+
+Release 1.0 has one defect, which release 1.1 removes. Both releases read
+the same ID value, so keep the release of each part on record.
+
+Accepted time syncs 12 to 17 ticks apart, while frames of loaded windows are
+waiting to be sent, can overflow the four-entry frame descriptor queue of the
+merge. Five time syncs 12 ticks apart behind full frames, or ``time_sync``
+held at 1 for 49 ticks or more, overflow it at the fifth window open. A new
+descriptor then overwrites a waiting one, and at 12 to 14 ticks one frame
+can be corrupted, as follows.
+
+* Its header is that of a blank resync window (window 0, first and blank bits
+  set, hit count 0), and up to 64 hit words of a loaded window follow it.
+* Its trailer has every budget flag set and 0 hits stored.
+* The BUDGET counters end 107 to 127 too high, on all eight links when the
+  frames are full.
+
+The frames before and after it are correct, and the block recovers without a
+reset. The queue can also overflow at 15 to 17 ticks, with no effect known
+at the ports. Below 24 ticks, while frames of loaded windows are waiting,
+the frame contents and counters of release 1.0 are therefore not specified.
+
+The workaround is the spacing rule of section Time sync. With time syncs at
+least 24 ticks apart the queue held at most three descriptors in every
+simulation of release 1.0 (hit concentrator plan, section Spacing in
+simulation), and release 1.0 then behaves as release 1.1. In release 1.0 the
+frame sequence number grows by one for each frame sent, which equals the
+count of closes while no frame is lost.

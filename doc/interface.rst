@@ -178,23 +178,39 @@ a level held for more than 12 ticks opens a window every 12 ticks. A time sync
 taken while the core is still closing the windows of the previous open is
 handled after that close, so the frame of the previous close goes out first.
 
-The block has a known defect here. Accepted time syncs 12 to 17 ticks apart,
-while frames of loaded windows are waiting to be sent, can overflow the
-four-entry frame descriptor queue of the merge. Five time syncs 12 ticks apart
-behind full frames, or ``time_sync`` held at 1 for 49 ticks or more, overflow
-it at the fifth window open. At 12 to 14 ticks one frame can then be
-corrupted, as follows.
+Resyncs this close can close windows faster than their frames go out. The
+block keeps the frames of up to four closed windows waiting for the output.
+The frame of each window is judged 7 core cycles after the window's close
+(section Concurrent requests gives the time of each close). It joins the
+waiting frames when fewer than four are waiting in that cycle, and it is
+dropped otherwise. A frame counts as waiting from the cycle after its own
+judgement up to and including the core cycle two cycles before its header
+appears on ``out_data`` (``out_start`` = 1). A frame whose header appears two
+cycles after a judgement therefore still counts in it, and a window judged
+then with four frames waiting is dropped although one of them is about to
+leave. With time syncs at least 24 ticks apart no frame is dropped, so the
+spacing rule is the condition for lossless operation.
 
-* Its header is that of a blank resync window (window 0, first and blank bits
-  set, hit count 0), and up to 64 hit words of a loaded window follow it.
-* Its trailer has every budget flag set and 0 hits stored.
-* The BUDGET counters end 107 to 127 too high, on all eight links when the
-  frames are full.
+A dropped frame is never sent, in whole or in part. The drop shows at the
+ports as follows.
 
-The frames before and after it are correct, and the block recovers without a
-reset. The queue can also overflow at 15 to 17 ticks, with no effect known at
-the ports. Below 24 ticks, while frames of loaded windows are waiting, the
-frame contents and counters are therefore not specified.
+* Every frame that is sent is the frame that its window would have without
+  any drop, apart from the sequence number, with its own header, hit words,
+  trailer and CRC. The frames go out in the order in which their windows
+  closed.
+* When the sequence number of a frame (section Frame format) exceeds that
+  of the frame before it by k + 1 (modulo 256), the frames of the k windows
+  that closed between those two frames were dropped. The first frame after a
+  ``core_clk`` reset starts again at 0.
+* The hits of a dropped window were counted when they reached the core, as in
+  any window. Its stored hits are also added to the BUDGET counter of their
+  link (section Registers). A dropped blank window adds nothing.
+* The ring buffer space of a dropped window is freed within a few core
+  cycles of the drop, long before a later window can use it, so the windows
+  that follow store their hits as usual.
+
+The block needs no reset to recover. Once fewer than four frames are
+waiting, the next window's frame is queued as usual.
 
 Hit acceptance
 ~~~~~~~~~~~~~~
@@ -259,7 +275,9 @@ Frame output
 ------------
 
 The block sends one frame for each window, in window order, on
-``out_data``. A frame is a header, the hit words, a trailer and a CRC word.
+``out_data``. Time syncs closer than the spacing rule can make it drop a
+frame (section Time syncs closer than 24 ticks). A frame is a header, the
+hit words, a trailer and a CRC word.
 ``out_valid`` is 1 on every word of a frame, with no gap inside a frame.
 ``out_start`` is 1 on the header and ``out_end`` on the CRC word. Between
 frames ``out_valid``, ``out_start``, ``out_end`` and ``out_data`` are 0. A
@@ -287,8 +305,9 @@ Frame format
      - blank window
    * -
      - [23:16]
-     - frame sequence number, +1 for each frame (modulo 256), 0 for the
-       first frame after a ``core_clk`` reset
+     - frame sequence number, +1 for each window close, dropped frames
+       included (modulo 256), 0 for the first frame after a ``core_clk``
+       reset. While no frame is dropped it is +1 for each frame.
    * -
      - [15:8]
      - 0
@@ -498,22 +517,24 @@ limits given, is unmapped. Reads have no side effect.
      - third hit in a bin
    * - 8
      - BUDGET
-     - stored hit not sent because of the slot budget, added when the frame
-       is built
+     - stored hit not sent, because of the slot budget or because its
+       window's frame was dropped, added when the frame is built or one core
+       cycle after the drop
    * - 9
      - CLOSED
      - hit for a blank window, late hit for a window that opened with a
        resync or was blank, or hit for a buffer not yet read out
 
 Counters 0 to 7 and 9 count each hit that reaches the core once, so their sum
-is the number of such hits. BUDGET counts a subset of STORED.
+is the number of such hits. BUDGET counts a subset of STORED, since every hit
+that it counts was stored first.
 
 
 Concurrent requests
 -------------------
 
 The table gives the outcome wherever two requests can meet on one register,
-counter, channel, bin or window. The close of window N takes place two
+counter, channel, bin, window or frame. The close of window N takes place two
 ``exp_clk`` cycles plus 20 to 22 ``core_clk`` cycles after the ``exp_clk``
 edge that samples tick 0 of window N + 2. A resync that closes two windows
 closes the newer one a cycle later.
@@ -528,6 +549,12 @@ closes the newer one a cycle later.
      - The clear comes first, so the counter holds the increment.
    * - Counter read and an increment in the same core cycle
      - The read returns the value before the increment.
+   * - A window's drop and a BUDGET read or write
+     - A read executed in the cycle of the drop or the next returns the
+       value without the dropped window's stored hits, and a write in either
+       cycle leaves the counter holding them.
+   * - A drop's BUDGET increment and a frame's in the same core cycle
+     - Both amounts are added in one increment.
    * - Counter read or write and increments during the access
      - The access acts in one core cycle between its address phase and the
        end of its data phase. Increments before that cycle are seen by a
@@ -546,6 +573,26 @@ closes the newer one a cycle later.
      - The close caused by the previous window open is always done first. At
        the resync every open window is closed, oldest first, and their frames
        go out in window order before the blank frames.
+   * - A window's judgement and the start of a waiting frame in the same
+       core cycle
+     - The frame still counts as waiting, so with four frames waiting the
+       window's frame is dropped. A judgement comes 7 core cycles after its
+       close, so it has the same spread of three core cycles as the close
+       (for window N, two ``exp_clk`` cycles plus 27 to 29 ``core_clk``
+       cycles after the edge given above). A frame whose header appears two
+       or three cycles after the first cycle of that spread may or may not
+       count (order free). One whose header appears later always counts, and
+       one whose header appears earlier never does.
+   * - A resync that closes windows while four frames are waiting
+     - Each window's frame is judged on its own, and the newer of two
+       windows closed by one resync is judged a cycle after the older. When
+       the header of the oldest waiting frame appears two cycles after the
+       older's judgement, the older is dropped and the newer is queued. The
+       resync, the window timing and the acceptance of hits are not
+       affected.
+   * - The first frame after a drop
+     - A whole frame of its own window, whose sequence number shows the gap
+       (section Time syncs closer than 24 ticks).
    * - Time sync on tick 0
      - Window 0 opens in place of the next window, and the window before it
        keeps its full 32 ticks.
@@ -561,6 +608,10 @@ closes the newer one a cycle later.
        hits on its channel in that window are DUPLICATE.
    * - Hits of different links in one bin
      - Independent. The frame orders them by fine time, then by link.
+   * - ``core_clk`` reset and a drop
+     - The reset clears the waiting frames, the count of window closes and
+       the counters. A drop in flight is absorbed with them, and its BUDGET
+       increment is lost.
    * - Reset and a transfer in flight
      - See section Resets.
 
@@ -581,12 +632,13 @@ running. No port accepts a transfer while the logic behind it is in reset.
      - Effect
      - Transfers in flight and first access after
    * - ``core_rst_n``
-     - Registers return to their reset values, counters to 0, stored hits
-       are lost and the output goes idle at once, ending any frame without
-       its CRC word. Hits are dropped uncounted while the exp side sees the
-       reset, the rest of that window is blank, and the next window opens
-       with a resync. Window numbering continues. The first frame after the
-       reset has sequence number 0 and is that of the resync window.
+     - Registers return to their reset values, counters and the count of
+       window closes to 0, stored hits and waiting frames are lost, and the
+       output goes idle at once, ending any frame without its CRC word. Hits
+       are dropped uncounted while the exp side sees the reset, the rest of
+       that window is blank, and the next window opens with a resync. Window
+       numbering continues. The first frame after the reset has sequence
+       number 0 and is that of the resync window.
      - An AHB access that starts while the fabric side sees the reset, or
        that is waiting when the fabric side sees it, ends with ERROR. A write
        executed just before the reset is cleared by it. Address phases

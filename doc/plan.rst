@@ -68,7 +68,8 @@ only at the merge.
    * - Merge
      - ``merge``
      - ``core_clk``
-     - Eight-way earliest-time merge, one word per cycle
+     - Frame descriptor queue and eight-way earliest-time merge, one word
+       per cycle
    * - Framer
      - ``framer``
      - ``core_clk``, gated
@@ -211,28 +212,96 @@ one on tick 12 or later is a resync. One sampled while the core drains the
 previous open reaches the core after that drain, so the previous close goes
 out first.
 
-The 12-tick filter protects the open handshake, but not the frame
-descriptor queues. Every window close puts a descriptor into the merge's
-four-entry queue and into the four-entry queue of each link's readout, and a
-resync closes every open window at once. While the full frames queued before
-a resync go out at 63 core cycles each, opens 12 ticks apart add a
-descriptor every 23.8 core cycles, and the fifth open overflows the merge's
-queue. This is a known defect of the frozen RTL. The queue's assertion fires,
-and the overwritten entry sends one frame under the header of a blank resync
-window, with up to 64 hit words of a loaded window and a trailer with every
-budget flag set and 0 hits stored. The links' BUDGET counters end 107 to 127
-too high. The frames before and after it are correct, and the block recovers
-without a reset. This release keeps the queues at four entries, and the
-spacing rule keeps the board away from the defect.
+Frame descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~
 
-The 24 ticks rest on simulation, not on a bound. A variant of the
-``sync_breach`` run sent 20 time syncs at a fixed spacing behind full frames
-from every start tick 12 to 31, at 84.0 MHz with 60 slots and at 87.5 MHz
-with 63 slots. At every spacing but 25, 27 and 29 to 31 it also ran at random
-load from eight start ticks (link rates of 20 to 60%, 60 to 100% and 95 to
-100%, ten seeds each). It ran in the sign-off's simulator, recorded the
-largest number of descriptors in the merge's queue, and compared every frame
-and counter with the model.
+Every window close gives one frame descriptor, which the window budget
+delivers (``descriptor_valid``) at the end of its pipeline (section Window
+budget). The merge and each link's readout keep the descriptors in queues of
+``DESCRIPTOR_DEPTH`` = 4 entries. The merge takes a descriptor out when the
+window's frame starts, and a readout when it starts to read the window.
+
+The 12-tick filter protects the open handshake, but not these queues. A full
+frame is SLOTS + 3 words sent at one word a cycle, so it takes 63 core cycles
+at 60 slots and 84.0 MHz and 66 at 63 slots and 87.5 MHz, against a window of
+63.50 and 66.15 cycles. Accepted time syncs can come every 12 ticks, which is
+23.8 core cycles at 84.0 MHz and 24.8 at 87.5 MHz, and a resync closes up to
+two windows at once. While full frames drain, a burst of such time syncs
+adds descriptors 2.65 times as fast as frames leave at 84.0 MHz (63 / 23.8)
+and 2.66 times at 87.5 MHz (66 / 24.8). The windows that the burst opens are
+blank, and their 3-word frames drain faster than they arrive, so the backlog
+stops growing once the loaded frames ahead of the burst have gone out. Until
+then it grows by more than one and a half descriptors for each full frame. A
+depth that never overflows would have to hold every descriptor that arrives
+while those frames drain, and it would rest on a bound of their number over
+every pattern of time syncs and resets, so the rates alone give no safe
+depth.
+
+Release 1.0 let a descriptor that found the merge's queue full overwrite a
+waiting one (hit concentrator integration notes, section Errata of release
+1.0). Release 1.1 drops the frame of that close instead. The outcome at the
+ports is specified in the hit concentrator interface specification, section
+Time syncs closer than 24 ticks, and is implemented as follows.
+
+* A descriptor that finds four descriptors in the merge's queue
+  (``queue_full``) is dropped (``descriptor_drop``). Neither the merge's
+  queue nor any readout queue takes it. Otherwise every queue takes it
+  (``descriptor_push``). ``queue_full`` leaves out a frame start in the same
+  cycle, because ``frame_start`` settles late in the cycle and the drop
+  fans out to every link. Release 1.0 took that descriptor, since the frame
+  start freed an entry at the same edge.
+* The merge counts every close, pushed or dropped, in ``close_sequence``, and
+  the framer takes each frame's sequence number from that count (section
+  Merge). A drop therefore shows in the frame stream as a gap.
+* A dropped loaded window is never read, so the drop (``drop_release``)
+  marks its quarter in every link's ring buffer, which releases it as soon as
+  its readout releases no quarter (section Hit pipeline and ring buffer). A
+  blank window owns no quarter and its drop releases nothing.
+* The dropped window's stored hits are reported to each link's BUDGET
+  counter (section Merge).
+
+No reset is needed. The next close after the queue has room is queued as
+usual, and the hits, trailer and CRC of every frame that goes out are those
+that it would have without the drop.
+
+The gate reads only the merge's count, and that covers the readout queues as
+well. Every queue takes each descriptor in the same cycle. A readout takes
+window N out of its queue in the cycle after it issues the last read or
+marker of window N-1. The merge starts frame N only when every link has
+popped the last entry of window N-1, and that entry reaches the prefetch
+FIFO at least five cycles after its read. Each readout therefore takes every
+window out before the merge does, and a readout queue never holds more
+descriptors than the merge's. While the merge's queue has room, so does
+every readout queue. The readout's assertion checks that no push finds its
+queue full, even in a cycle in which the readout takes a window out.
+
+The change is the smallest that removes the overflow. It gates one push,
+queues the dropped quarters for the ring buffer's existing quarter clear,
+counts closes in place of frames, and adds a dropped window's stored hits to
+the budget report with one adder per link. At 48 channels it adds 72 flops
+(8 in ``close_sequence``, 32 in ``queue_sequence`` and 4 of ``drop_pending``
+in each ring buffer). From 64 channels on the budget report is one bit
+wider. The frame format, the register map, the queue depths and the window
+timing stay as they are. A deeper queue would add entries to nine queues,
+the merge's and eight readouts', and would still rest on a bound of the
+backlog rather than remove the overflow. Refusing resyncs while the queue is
+full would need the queue state on the ``exp_clk`` side, a new crossing, and
+would change the acceptance of time syncs that the board relies on. A
+refused resync shifts every later window against the board's time, while a
+dropped frame costs one window and is seen in the sequence numbers and
+counters.
+
+Spacing in simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The 24 ticks rest on simulation, not on a bound. The table gives the runs
+of release 1.0. A variant of the ``sync_breach`` run sent 20 time syncs at a
+fixed spacing behind full frames from every start tick 12 to 31, at
+84.0 MHz with 60 slots and at 87.5 MHz with 63 slots. At every spacing but
+25, 27 and 29 to 31 it also ran at random load from eight start ticks (link
+rates of 20 to 60%, 60 to 100% and 95 to 100%, ten seeds each). It ran in
+the sign-off's simulator, recorded the largest number of descriptors in the
+merge's queue, and compared every frame and counter with the model.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +363,24 @@ Spacings drawn at random from 24 to 40 ticks (360 runs of 40 time syncs) and
 from 32 to 48 ticks (240 runs) never queued more than three descriptors and
 matched the model. The 24-tick rule therefore keeps one queue entry spare and
 lies 7 ticks above the widest spacing that overflowed. The ``sync_breach`` run
-sends 20 time syncs 24 ticks apart behind full frames, and the
-``sync_overflow`` run reproduces the defect.
+sends 20 time syncs 24 ticks apart behind full frames, and on release 1.0 the
+``sync_overflow`` run reproduces the overflow.
+
+Release 1.1 drops a frame only where a descriptor finds four in the merge's
+queue, and up to that point it takes the same decisions as release 1.0. In
+the runs from 23 ticks up, where release 1.0 never queued more than three,
+release 1.1 therefore drops nothing. At 18 to 22 ticks release 1.0 queued
+four without an overflow, because a frame start in the cycle of a push freed
+an entry at the same edge. Release 1.1 counts that frame as still waiting,
+so it can drop a frame there. The 24-tick rule lies 2 ticks above the widest
+spacing at which release 1.0 queued four.
+
+In release 1.1 the ``sync_overflow`` and ``sync_sweep`` runs check the drop
+policy against the model. The ``sync_sweep`` run sends eight time syncs at
+each spacing from 12 to 24 ticks behind full frames, from ticks 12 and 22,
+and fails unless frames are dropped at 12 ticks and none at 24, where at
+most three descriptors may be queued. Their figures are not recorded here
+yet.
 
 
 Hit pipeline and ring buffer
@@ -323,6 +408,22 @@ again by the release from the readout, after the readout has issued its last
 read of that window. Blank windows own no quarter and their close changes
 none.
 
+A loaded window whose frame is dropped (section Frame descriptor queue) is
+never read, so its quarter must be released without the readout. Every
+link's ring buffer takes the drop from the top (``drop_valid`` and
+``drop_quarter``) and sets the quarter's bit in its 4-bit mask
+``drop_pending``. The lowest waiting quarter is released in the first cycle
+in which the link's readout releases none. The release that reaches the
+quarter clear, the closed flags and the clock gate is then ``reopen_valid``
+(``release_valid`` or any bit of ``drop_pending``) with ``reopen_quarter``
+(``release_quarter`` while the readout releases, else the lowest waiting
+quarter), so two quarters are never released in one cycle. A readout needs
+a cycle to take its next window, so it releases at most every second cycle,
+and a dropped quarter waits a few cycles at most. Window N's quarter is
+needed again only when window N+4 opens, the second open after the close of
+window N, which is far later. The ring buffer's assertion checks that a drop
+finds its quarter closed, not waiting and not being released.
+
 Four quarters are needed because up to three windows are live while one is
 read out. During the drain after window N+2 opens, hits of window N+2 can
 reach the filter before window N closes, so windows N, N+1 and N+2 all take
@@ -330,8 +431,10 @@ hits while window N-1 is still being read. The seen bitmap is kept per
 quarter for the same reason.
 
 The ring buffer logic of each link runs on its own gated clock. The gate is
-enabled by a hit in the pipeline, an SRAM write, a close, a release or a read
-on port 1, and during reset.
+enabled by a hit in the pipeline, an SRAM write, a close, a release by the
+readout or a waiting drop, a read on port 1, and during reset.
+``drop_pending`` itself is clocked by the ungated ``core_clk``, so the drop
+needs no gate enable in its own cycle.
 
 
 Window budget
@@ -502,14 +605,34 @@ credits left. A link then has at least seven entries in its FIFO or on their
 way to it, which keeps up with a pick every cycle, so the frame has no idle
 cycle inside it.
 
+The merge reads its frame descriptor queue at each frame start. It raises
+``queue_full`` while the queue holds four descriptors, whether or not a frame
+starts in that cycle, and the top then drops the next descriptor instead of
+pushing it (section Frame descriptor queue). The merge counts every close,
+pushed (``descriptor_push``) or dropped (``descriptor_drop``), in the 8-bit
+``close_sequence``, which ``core_clk`` reset clears. Each push writes the
+count into ``queue_sequence`` beside its descriptor, and the entry at the
+head gives the framer its sequence number (``header_sequence``).
+
+At a frame end the merge reports each link's unsent hits (stored less sent)
+to that link's BUDGET counter in the next cycle. A drop reports the dropped
+window's stored hits on the same path and with the same timing, and when a
+frame end and a drop fall in one cycle, the two amounts go out as one report.
+Each link's report is the sum of the two amounts, each zero when its event
+is absent, through one adder. A report is ``BUDGET_WIDTH`` bits wide, 7 below
+64 channels and 8 from 64, so that two amounts of up to min(``CHANNELS``, 64)
+hits add exactly.
+
 Framer and word formats
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The framer sends the header, the hit words, the trailer and a CRC-32 word,
 with one 32-bit parallel CRC update per cycle, and runs on a gated clock that
-is enabled while a frame is in progress or pending. The bit layouts are
-defined in the hit concentrator interface specification, section Frame
-format. Their field widths follow from the sizes above.
+is enabled while a frame is in progress or pending. Its ``frame_sequence``
+loads ``header_sequence`` at each frame start, where release 1.0 added one
+at each header. The bit layouts are defined in the hit concentrator
+interface specification, section Frame format. Their field widths follow
+from the sizes above.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +652,9 @@ format. Their field widths follow from the sizes above.
      - at most 8 links x 64 slots = 512
    * - Frame sequence number
      - 8
-     - counts 256 frames before it wraps, so a lost frame is found
+     - counts 256 window closes before it wraps, far more than can be
+       dropped between two frames, so every dropped or lost frame shows as
+       a gap
    * - Link, channel, corrected time
      - 3, 7, 16
      - 8 links, channel codes 0 to 127, full corrected time
@@ -1147,9 +1272,9 @@ there.
 Stepping B needs no change of the RTL or the testbench. The frozen RTL,
 constraints and flow scripts stay as they are, so that make rebuilds the
 base database from them, and each timing round is a script in ``eco/`` that
-works on a copy of that database. An RTL or test change, if one is ever
-needed, goes into ``eco/`` as a patch that make applies to a copy of the
-sources, not to ``rtl/`` or ``tb/``.
+works on a copy of that database. An RTL or test change goes into ``eco/``
+as a patch that make applies to a copy of the sources, not to ``rtl/`` or
+``tb/``, as release 1.1's does (section Release 1.1 layouts).
 
 An instance counts as touched when it is added or removed, when its master
 changes (resized), or when its location or orientation changes (moved). Tap
@@ -1164,6 +1289,54 @@ period, a frozen table, and goals of 63 hits a frame and a period of at most
 11.428 ns. The locked ``core_clk`` limit (11.904 ns) binds before the
 configuration's own entry, so the goal and the design's target period are
 what hold stepping B to 87.5 MHz.
+
+Release 1.1 layouts
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the function (section Frame descriptor queue), so its
+base is built by a functional ECO on the routed release 1.0 base rather than
+by a new run of the flow. The change touches only the merge, the framer, the
+ring buffers and the budget report, and a new run would place and route the
+whole block again and give up the closed timing and clock tree of release
+1.0.
+
+The RTL change is the patch ``eco/queue_fix.patch``, and the model and
+testbench change is ``eco/queue_fix_bench.patch``. Make applies both to a
+copy of the frozen RTL, testbench and model and synthesizes that copy, whose
+netlist the release 1.1 layouts must equal. The frozen sources stay as they
+are, so make still rebuilds release 1.0. The ECO then works on a copy of the
+routed release 1.0 database in these steps.
+
+#. The cells of the changed logic are added and the cells that they replace
+   are removed. Each new cell is placed beside the logic that it joins, so
+   the queue gate, close count, sequence store and budget report stand by
+   the merge in the middle channel, and the pending mask and reopen select
+   by each link's ring buffer.
+#. The 72 new flops are scan flops. Each takes the clock leaf, reset and
+   scan enable of the nearest flop of its unit on the ungated ``core_clk``
+   tree (a readout flop for ``drop_pending``, since the ring buffer's own
+   flops are on its gated clock), so the tree is not built again. They are
+   stitched, nearest first, into one ``core_clk`` chain at the merge.
+#. Only the changed nets are routed again.
+#. Timing is repaired at both corners (setup at ss_100C_1v60, hold at
+   ff_n40C_1v95), then slew and antennas are repaired, and fill and the GDS
+   follow.
+
+The drop is decided at the merge and reaches the ``drop_pending`` flops of
+all eight links within its cycle. Its nets therefore span both channels, and
+the timing repair buffers them like any other long net. The quarter clear,
+the closed flags and the clock gate enable are driven from ``drop_pending``
+beside each ring buffer a cycle later, so the long nets end at flop inputs.
+The late ``frame_start`` stays off these paths because ``queue_full`` does
+not use it.
+
+Release 1.1 has its own sign-off configuration with the same limits, a
+frozen table that holds pins, outline, placement and clock tree to the
+release 1.0 base, and a planted copy of release 1.0's queue that the
+testbench must fail. Stepping B of release 1.1 is then the timing round of
+section Stepping B, run on the fixed base. It resizes cells and inserts
+buffers on the routed release 1.1 base for 87.5 MHz, and its logic is frozen
+as well.
 
 
 Verification
@@ -1220,9 +1393,11 @@ With 48 channels a link stores at most 48 hits a window, so in the
 follow each other back to back, and the merge never waits.
 
 The ``sync_overflow`` run holds ``time_sync`` at 1 for 50 ticks behind full
-frames, which overflows the merge's frame descriptor queue (section Time sync
-rule). It fails on the frozen RTL, so it is not in the sign-off's list.
-You run it with ``make sync-overflow``, which fails as long as the run does.
+frames, which fills the merge's frame descriptor queue (section Frame
+descriptor queue). It fails on the frozen RTL of release 1.0, so it is not in
+that release's sign-off list, and ``make sync-overflow`` runs it on the
+frozen sources and fails. On release 1.1 it checks the drops against the
+model (section Spacing in simulation).
 
 The layout is checked by these make targets.
 
