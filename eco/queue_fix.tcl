@@ -35,8 +35,15 @@ proc mark {net} {
     return $net
 }
 
+# Names with brackets are kept escaped, as the netlist's own are, so that
+# writers take them as names and not as bits of a bus
+proc escaped {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 # Add a cell of the kit with its pins on nets, creating nets named by string
 proc add_cell {master name connections} {
+    set name [escaped $name]
     set cell_master [$::tech_db findMaster sky130_fd_sc_hd__$master]
     if {$cell_master eq "NULL"} { utl::error ECO 4 "no cell $master" }
     # A gate's name must differ from its nets' names in a Verilog netlist
@@ -44,6 +51,7 @@ proc add_cell {master name connections} {
     set inst [odb::dbInst_create $::block $cell_master $name]
     if {$inst eq "NULL"} { utl::error ECO 5 "cannot add $name" }
     foreach {pin net_name} $connections {
+        set net_name [escaped $net_name]
         set net [$::block findNet $net_name]
         if {$net eq "NULL"} { set net [odb::dbNet_create $::block $net_name] }
         set iterm [$inst findITerm $pin]
@@ -66,27 +74,33 @@ proc split_driver {net_name raw_name} {
             $iterm connect $raw
         }
     }
-    foreach iterm [scan_loads $net] {
+    foreach load [scan_loads $net] {
+        lassign $load iterm inverted
+        if {$inverted} { utl::error ECO 9 "a scan data pin behind $net is inverted" }
+        set old [$iterm getNet]
         $iterm disconnect
         $iterm connect $raw
+        mark $old
+        sweep $old
     }
     mark $net
     mark $raw
     return $raw
 }
 
-# Scan data pins on a net or behind its buffers
-proc scan_loads {net} {
+# Scan data pins on a net or behind its buffers and inverters, each with the
+# number of inversions on the way
+proc scan_loads {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found $iterm
-        } elseif {[regexp {__(buf|clkbuf)_} $master]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} { lappend found {*}[scan_loads $out] }
+            lappend found [list $iterm $inverted]
+        } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} {
+            set out [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            if {$out ne "NULL"} { lappend found {*}[scan_loads $out [expr {$inverted ^ [string match *inv* $master]}]] }
         }
     }
     return $found
@@ -242,17 +256,25 @@ for {set link 0} {$link < 8} {incr link} {
         set difference [[move_pin $flop D eco_budget_next_${link}_$bit] getName]
         add_cell and2_1 eco_budget_drop_${link}_$bit [list A $stored B eco_descriptor_drop X eco_budget_drop_${link}_$bit]
         lappend any eco_budget_drop_${link}_$bit
-        if {$bit == 0} {
-            add_cell ha_1 eco_budget_add_${link}_$bit [list A $difference B eco_budget_drop_${link}_$bit \
-                SUM eco_budget_sum_${link}_$bit COUT eco_budget_carry_${link}_$bit]
-        } elseif {$bit < 6} {
-            add_cell fa_1 eco_budget_add_${link}_$bit [list A $difference B eco_budget_drop_${link}_$bit \
-                CIN eco_budget_carry_${link}_[expr {$bit - 1}] SUM eco_budget_sum_${link}_$bit COUT eco_budget_carry_${link}_$bit]
-        } else {
-            add_cell xor3_1 eco_budget_add_${link}_$bit [list A $difference B eco_budget_drop_${link}_$bit \
-                C eco_budget_carry_${link}_[expr {$bit - 1}] X eco_budget_sum_${link}_$bit]
+        # Sum by carry lookahead through a21o gates, since a ripple of full
+        # adders missed the cycle by 0.3 to 0.7 ns at the slow corner
+        add_cell xor2_1 eco_budget_propagate_${link}_$bit [list A $difference B eco_budget_drop_${link}_$bit X eco_budget_propagate_${link}_$bit]
+        if {$bit < 6} {
+            add_cell and2_1 eco_budget_generate_${link}_$bit [list A $difference B eco_budget_drop_${link}_$bit X eco_budget_generate_${link}_$bit]
         }
-        add_cell mux2_1 eco_budget_select_${link}_$bit [list A0 eco_budget_drop_${link}_$bit A1 eco_budget_sum_${link}_$bit \
+        if {$bit == 0} {
+            set sum eco_budget_propagate_${link}_0
+            set carry eco_budget_generate_${link}_0
+        } else {
+            add_cell xor2_1 eco_budget_add_${link}_$bit [list A eco_budget_propagate_${link}_$bit B $carry X eco_budget_sum_${link}_$bit]
+            set sum eco_budget_sum_${link}_$bit
+            if {$bit < 6} {
+                add_cell a21o_1 eco_budget_carry_${link}_$bit [list A1 eco_budget_propagate_${link}_$bit A2 $carry \
+                    B1 eco_budget_generate_${link}_$bit X eco_budget_carry_${link}_$bit]
+                set carry eco_budget_carry_${link}_$bit
+            }
+        }
+        add_cell mux2_1 eco_budget_select_${link}_$bit [list A0 eco_budget_drop_${link}_$bit A1 $sum \
             S $frame_end X eco_budget_next_${link}_$bit]
         move_pin $flop DE eco_budget_load_$link
     }
@@ -342,8 +364,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 if {[dict size $placed] != [llength $added_cells]} { utl::error ECO 7 "[expr {[llength $added_cells] - [dict size $placed]}] new cells have no place" }
 
-# Hang each new flop on the clock leaf, reset and scan enable of its nearest
-# flop in the same unit
+# Hang each new flop on the nearest core clock leaf with room, and on the
+# reset and scan enable of its nearest flop in the same unit
 set new_flops [lmap inst $added_cells { expr {[regexp {__s.*df} [[$inst getMaster] getName]] ? $inst : [continue]} }]
 proc unit_of {name} {
     set name [string map {\\ ""} $name]
@@ -359,6 +381,43 @@ foreach inst [$block getInsts] {
     dict lappend candidates [unit_of [$inst getName]] $inst
 }
 puts "eco: flops on core clock leaves by unit: [llength [dict keys $candidates]] units, for example [lrange [dict keys $candidates] 0 5]"
+
+# Core clock leaves by the place of their driver, with their sink counts
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+    set sinks 0
+    set place ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set place [[$iterm getInst] getLocation]
+        } else {
+            incr sinks
+        }
+    }
+    if {$place ne ""} { lappend leaves [list $net {*}$place $sinks] }
+}
+puts "eco: [llength $leaves] core clock leaves"
+
+# Take the leaf whose driver is nearest, while it has room
+proc nearest_leaf {x y} {
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $::leaves]} {incr index} {
+        lassign [lindex $::leaves $index] net leaf_x leaf_y sinks
+        if {$sinks >= 16} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} { utl::error ECO 10 "no clock leaf has room" }
+    lset ::leaves $best 3 [expr {[lindex $::leaves $best 3] + 1}]
+    return [list [lindex $::leaves $best 0] $best_distance]
+}
+
+set farthest_leaf 0
 foreach flop $new_flops {
     set unit [unit_of [$flop getName]]
     if {[string match *u_ring_buffer $unit]} { set unit [string map {u_ring_buffer u_readout} $unit] }
@@ -375,17 +434,22 @@ foreach flop $new_flops {
         }
     }
     if {$best eq ""} { utl::error ECO 8 "no flop of $unit for [$flop getName]" }
+    lassign [nearest_leaf $x $y] leaf leaf_distance
+    set farthest_leaf [expr {max($farthest_leaf, $leaf_distance)}]
     foreach pin {CLK SCE RESET_B} {
         set iterm [$flop findITerm $pin]
         if {$iterm eq "NULL"} continue
         # Clock and scan enable nets are kept from repair, not from new sinks
-        set net [[$best findITerm $pin] getNet]
+        set net [expr {$pin eq "CLK" ? $leaf : [[$best findITerm $pin] getNet]}]
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
         $iterm connect [mark $net]
         $net setDoNotTouch $kept
     }
 }
+
+puts [format "eco: %d new flops on core clock leaves, the farthest %.1f um from its leaf driver" \
+    [llength $new_flops] [expr {$farthest_leaf / double([$block getDbUnitsPerMicron])}]]
 
 # Stitch the new flops, nearest first, into the core chain link nearest to them
 set core_links {}
@@ -475,62 +539,69 @@ proc route_edited {label} {
 }
 set routed [route_edited edit]
 
-# Repair setup, then hold, at both corners on the extracted wires
-extract_corners
-report_corners "queue fix routed"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -corner ss_100C_1v60
-global_route -start_incremental
-set before_repair [cell_snapshot]
-
-# Only the new cells may change, and new buffers may join base nets
+# Repair setup, then hold, at both corners on the extracted wires, until a
+# round leaves no miss. The repair's own wire estimates are a little
+# optimistic here, so one round did not always close the new paths.
 set base_insts [lmap inst [$block getInsts] { expr {[dict exists $base_cells [$inst getName]] ? [$inst getName] : [continue]} }]
-set_dont_touch [get_cells $base_insts]
-repair_design -slew_margin 20 -cap_margin 20
-set_opt_config -keep_logic 1 -area_per_period 30
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_false_path -setup -from $scan_inputs
-set_false_path -setup -to $scan_outputs
-repair_timing -setup -sequence {size buffer} -setup_margin 0.3 -verbose
-unset_path_exceptions -setup -from $scan_inputs
-unset_path_exceptions -setup -to $scan_outputs
-repair_timing -hold -hold_margin 0.0 -skip_size_down -verbose
-unset_dont_touch [get_cells $base_insts]
-set_dont_touch [get_cells $tree_cells]
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners
+    set figures [report_corners "queue fix round $round"]
+    set setup [lindex [dict get $figures ss_100C_1v60] 0]
+    set hold [lindex [dict get $figures ff_n40C_1v95] 2]
+    if {$setup >= 0.05 && $hold >= 0} break
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -corner ss_100C_1v60
+    global_route -start_incremental
+    set before_repair [cell_snapshot]
 
-# Put back any base cell that the repair moved without resizing it
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name]} continue
-    lassign [dict get $base_cells $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} continue
-    if {[$inst getLocation] ne [list $x $y]} {
-        $inst setLocation $x $y
-        $inst setOrient $orient
-        puts "eco: [$inst getName] put back in its base place"
-    }
-}
-set after_repair [cell_snapshot]
-set edited_nets {}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[is_filler $inst]} continue
-    set name [$inst getName]
-    if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [dict get $after_repair $name]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { mark $net }
+    # Only the new cells may change, and new buffers may join base nets
+    set_dont_touch [get_cells $base_insts]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_opt_config -keep_logic 1 -area_per_period 30
+    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -to $scan_outputs
+    repair_timing -setup -sequence {size buffer} -setup_margin 0.3 -verbose
+    unset_path_exceptions -setup -from $scan_inputs
+    unset_path_exceptions -setup -to $scan_outputs
+    repair_timing -hold -hold_margin 0.0 -skip_size_down -verbose
+    unset_dont_touch [get_cells $base_insts]
+    set_dont_touch [get_cells $tree_cells]
+
+    # Put back any base cell that the repair moved without resizing it
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base_cells $name]} continue
+        lassign [dict get $base_cells $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {[$inst getLocation] ne [list $x $y]} {
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            puts "eco: [$inst getName] put back in its base place"
         }
-        continue
     }
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    set after_repair [cell_snapshot]
+    set edited_nets {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[is_filler $inst]} continue
+        set name [$inst getName]
+        if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [dict get $after_repair $name]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { mark $net }
+            }
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    incr routed [route_edited repair$round]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-incr routed [route_edited repair]
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
