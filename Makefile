@@ -42,7 +42,7 @@ endef
 
 QUEUE_FIX := build/queue_fix
 
-.PHONY: signoff-release-1.0 worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
+.PHONY: signoff-release-1.0 handoff-release-1.0 handoff-queue-fix handoff-queue-fix-stepping-b queue-fix-picture queue-fix-map worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -217,7 +217,18 @@ define handoff_views
 			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
 endef
 
-handoff: handoff-base handoff-stepping-b
+# Release 1.1's views by default, release 1.0's by name
+handoff: handoff-queue-fix handoff-queue-fix-stepping-b
+handoff-release-1.0: handoff-base handoff-stepping-b
+
+handoff-queue-fix: private STAMPS := $(HANDOFF)/stamps
+handoff-queue-fix: queue-fix-final
+	$(call handoff_views,queue_fix,$(QUEUE_FIX)/eco,$(BASE_PERIOD))
+
+handoff-queue-fix-stepping-b: private STAMPS := $(HANDOFF)/stamps
+handoff-queue-fix-stepping-b: queue-fix-stepping-b
+	$(call handoff_views,queue_fix_stepping_b,$(QUEUE_FIX)/stepping_b,$(STEPPING_B_PERIOD))
+
 
 handoff-base: private STAMPS := $(HANDOFF)/stamps
 handoff-base: final
@@ -313,6 +324,15 @@ worst-paths:
 			python3 scripts/worst_paths.py build/signoff/$$name/timing/func/$$2/sta.tsv $$1 10 || exit 1; \
 		done; \
 	done
+
+# Small picture of the release 1.1 layout
+queue-fix-picture: queue-fix-final
+	DEF=$(QUEUE_FIX)/eco/final.def IMAGE=$(QUEUE_FIX)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
+		$(view_run) scripts/picture.tcl
+
+# Map of the cells that the functional ECO added
+queue-fix-map: queue-fix-final
+	cd scripts && python3 eco_map.py ../$(QUEUE_FIX)/eco/final.def ../$(SRAM_LEF) ../$(QUEUE_FIX)/eco/touched.txt ../$(QUEUE_FIX)/eco_map.png
 
 # Small picture of the routed layout
 picture-routed: final

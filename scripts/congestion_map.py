@@ -83,18 +83,8 @@ def write_png(path, width, height, pixels):
         image.write(chunk(b"IEND", b""))
 
 
-def main():
-    if len(sys.argv) != 5:
-        fail("usage: congestion_map.py DEF SRAM_LEF CONGESTION_REPORT IMAGE")
-    def_path, lef_path, report_path, image_path = sys.argv[1:]
-
-    print(f"congestion_map: reading {def_path}")
-    die, macros = read_def(def_path)
-    macro_width, macro_height = read_macro_size(lef_path)
-    edges = read_report(report_path)
-    print(f"congestion_map: {len(macros)} SRAMs, {len(edges)} overflowing edges")
-
-    # Draw the die, the SRAMs, then the overflow
+def die_canvas(die, macros, macro_width, macro_height):
+    """A white picture of the die with the SRAMs in grey, and a filler of boxes in um"""
     width = int((die[2] - die[0]) / SCALE) + 1
     height = int((die[3] - die[1]) / SCALE) + 1
     pixels = bytearray([255] * (width * height * 3))
@@ -107,6 +97,22 @@ def main():
 
     for _, x, y, _ in macros:
         fill(x, y, x + macro_width, y + macro_height, (170, 170, 170))
+    return width, height, pixels, fill
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: congestion_map.py DEF SRAM_LEF CONGESTION_REPORT IMAGE")
+    def_path, lef_path, report_path, image_path = sys.argv[1:]
+
+    print(f"congestion_map: reading {def_path}")
+    die, macros = read_def(def_path)
+    macro_width, macro_height = read_macro_size(lef_path)
+    edges = read_report(report_path)
+    print(f"congestion_map: {len(macros)} SRAMs, {len(edges)} overflowing edges")
+
+    # Draw the die, the SRAMs, then the overflow
+    width, height, pixels, fill = die_canvas(die, macros, macro_width, macro_height)
     per_pixel = Counter()
     for x0, y0, x1, y1, excess in edges:
         per_pixel[(int((x0 + x1) / 2 / SCALE), int((y0 + y1) / 2 / SCALE))] += excess
