@@ -145,3 +145,124 @@ named by their ``+test`` value, and layout checks by their make target.
      - ``prev_ok`` in the capture tag, and such hits counted as CLOSED.
      - fixed
      - ``time_sync``
+
+
+Release 1.1
+-----------
+
+The release 1.1 change, which drops the frame of a close that finds the
+frame descriptor queue full, was reviewed in the same way, by working cases
+through the Saloon-HMC block implementation specification, the hit
+concentrator plan and the hit concentrator interface specification. Findings
+Q1 to Q9 were fixed in the plan, the interface specification and the
+integration notes, with no change of the RTL. The last column names the run
+that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 8 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - Q1
+     - A resync closes windows W-1 and W, and every window that a burst of
+       resyncs opens is numbered 0. The close time of window N, counted
+       from tick 0 of window N + 2, names no edge for these windows.
+     - serious
+     - Close time counted from tick 0 of the window whose open closes the
+       window: normally the second one opened after it, and for the windows
+       that a resync closes, the window that the resync opens. The newer of
+       two windows closed by one resync closes a cycle later.
+     - fixed
+     - ``sync_overflow``, ``sync_sweep`` (every frame compared with the
+       model)
+   * - Q2
+     - At 87.5 MHz with 63 slots, time syncs on tick 12 of a loaded window
+       and 44 and 88 ticks later put four descriptors in the queue without
+       a drop, although the plan said that the 24-tick rule keeps one entry
+       spare.
+     - serious
+     - The plan says that the rule kept the queue from overflowing in every
+       pattern run and that four descriptors can be queued. The claim of a
+       spare entry is removed.
+     - fixed
+     - ``sync_sweep`` (44-tick pattern at both clocks)
+   * - Q3
+     - A board keeps its time syncs 24 ticks apart and pulses ``exp_rst_n``
+       between them. Each release is a resync, so resyncs come 12 ticks
+       apart and frames can be dropped.
+     - serious
+     - The spacing rule covers every resync. A release of ``exp_rst_n``
+       counts as a pulse from its rise to the fourth ``exp_clk`` edge after
+       it.
+     - fixed
+     - ``sync_reset_burst``
+   * - Q4
+     - The specification did not say which frames a burst can drop. Within
+       the SLOTS limit a loaded window is judged about 309 core cycles or
+       more after the last resync, when only blank frames wait, so only
+       blank windows are dropped. Above the limit (61 to 63 at 84.0 MHz)
+       the output falls behind under full load.
+     - serious
+     - The specification and the plan say that only blank windows are
+       dropped within the limit. Above it the frames stay unspecified, and
+       no claim of correct frames is made, because hits are counted CLOSED
+       while their quarter is unread and a loaded window can close on a
+       quarter that has not been read out.
+     - fixed within the limit
+     - ``sync_sweep``, ``slots_over`` (63 slots at 84.0 MHz under full
+       load)
+   * - Q5
+     - A receiver sees a sequence gap. It cannot name the lost windows when
+       a resync lies inside the gap, takes the restart at 0 after a
+       ``core_clk`` reset for a gap, and cannot split a link's BUDGET into
+       budget cuts and drops.
+     - serious
+     - These limits are stated in the specification and the integration
+       notes, with the receiver told to learn of resets from the board.
+       No RTL change.
+     - fixed
+     - ``sync_overflow``, ``sync_sweep`` (sequence gaps checked against
+       the model)
+   * - Q6
+     - The table of release 1.0 spacing runs gives 1,280 runs at 23 to 29
+       ticks. Four spacings with random load (280 runs each) and three
+       without (40 each) make 1,240.
+     - serious
+     - Row corrected. The other rows were recomputed from the stated
+       method and are right.
+     - fixed
+     - no run (a count of past runs)
+   * - Q7
+     - BUDGET is added "when the frame is built", which gives no cycle
+       against the ports, so a read near the end of a frame cannot be
+       checked.
+     - minor
+     - A frame's increment is made in the cycle of its trailer word, so
+       the counter holds it from the cycle with ``out_end`` = 1. A drop's
+       increment is made 8 core cycles after the window's close.
+     - fixed
+     - ``budget``, ``sync_sweep`` (counter values, not the cycle)
+   * - Q8
+     - "At least 24 ticks from the last tick of one pulse to the first tick
+       of the next" can be read as 24 idle ticks between the pulses or as
+       pulses that start 24 ticks after the previous one ends.
+     - minor
+     - The next pulse starts at least 24 ticks after the last tick of the
+       previous one, so accepted resyncs are at least 24 ticks apart, the
+       spacing that the runs use.
+     - fixed
+     - ``sync_breach``, ``sync_sweep``
+   * - Q9
+     - The plan did not give the tick on which ``sync_overflow`` raises
+       ``time_sync``, and whether release 1.0 overflows depends on that
+       phase.
+     - minor
+     - The plan states that ``time_sync`` rises on tick 12 of a loaded
+       window, as the testbench sets it.
+     - fixed
+     - ``sync_overflow`` (``make sync-overflow`` on release 1.0)

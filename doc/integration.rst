@@ -152,17 +152,20 @@ framer.
 Time sync
 ---------
 
-Your board must send ``time_sync`` as a pulse of 1 to 12 ticks, with at
-least 24 ticks (567 ns) from the end of one pulse to the start of the next.
-A sync on ticks 1 to 11 after a window opens is ignored. With this spacing
-no frame is lost.
+Your board must keep to the pulse length and spacing rule of the hit
+concentrator interface specification, section Time sync. The rule applies to
+every resync that can close windows, which is an accepted time sync or a
+release of ``exp_rst_n``. A board that keeps its time syncs apart but pulses
+``exp_rst_n`` between them can therefore break it. A sync on ticks 1 to 11
+after a window opens is ignored. With the rule kept no frame is lost.
 
-A board that sends syncs closer than 24 ticks can make the block drop
-frames, following the rules of the hit concentrator interface specification,
-section Time syncs closer than 24 ticks. A dropped frame is left out whole,
-and every frame that goes out is complete and correct, so your receiver
-never has to discard a frame because of a drop. The block recovers by
-itself, and no reset is needed.
+A board that breaks the rule can make the block drop frames, following the
+rules of the hit concentrator interface specification, section Time syncs
+closer than 24 ticks. A dropped frame is left out whole, and every frame
+that goes out is complete and correct, so your receiver never has to discard
+a frame because of a drop. With SLOTS within its limit only the frames of
+blank windows are dropped, so no hit is lost. The block recovers by itself,
+and no reset is needed.
 
 A window's frame is dropped when it finds four frames waiting, even if the
 oldest of them starts in that cycle, two core cycles before its header
@@ -172,19 +175,21 @@ simulation and lost none. A board that lost no frame below 24 ticks with
 release 1.0 can therefore lose frames with release 1.1.
 
 Your receiver finds the drops in the frame sequence number of each header,
-which counts window closes, dropped ones included. A step of more than one
-from one frame to the next means that the windows closed between those two
-frames lost their frames, in the order in which they closed. Their window
-numbers are not in the stream. When the frame of a resync window is dropped,
-the window numbers restart without a frame that has the first bit set.
+which counts window closes, dropped ones included. A step of k + 1 from one
+frame to the next means that the k windows closed between those two frames
+lost their frames, in the order in which they closed. The stream tells you
+how many windows were lost but not always which.
 
-Software sees the lost hits in the counters. The stored hits of a dropped
-window are added to the BUDGET counter of their link, on top of the hits cut
-by the slot budget. Over a long stretch of frames, the sum of the BUDGET
-increments of the eight links less the cut hits of the frames received
-(trailer stored count less header hit count) gives the stored hits lost to
-drops. A dropped blank window carries no hits, so it shows only in the
-sequence numbers.
+* Their window numbers follow from the frames on either side of the gap
+  only when no resync lies inside it. A dropped window is most often the
+  window 0 that a time sync opened, and when that frame is lost the window
+  numbers restart without a frame that has the first bit set.
+* A ``core_clk`` reset restarts the sequence number at 0, which looks like
+  a gap. Your receiver must learn of these resets from the board.
+* The stored hits of a dropped window are added to the BUDGET counter of
+  their link, on top of the hits cut by the slot budget, and the counter
+  cannot tell the two apart. A dropped blank window adds nothing, so with
+  SLOTS within its limit BUDGET counts slot-budget cuts alone.
 
 
 Port budgets
@@ -404,9 +409,9 @@ reset. The queue can also overflow at 15 to 17 ticks, with no effect known
 at the ports. Below 24 ticks, while frames of loaded windows are waiting,
 the frame contents and counters of release 1.0 are therefore not specified.
 
-The workaround is the spacing rule of section Time sync. With time syncs at
-least 24 ticks apart the queue held at most three descriptors in every
-simulation of release 1.0 (hit concentrator plan, section Spacing in
-simulation), and release 1.0 then behaves as release 1.1. In release 1.0 the
-frame sequence number grows by one for each frame sent, which equals the
-count of closes while no frame is lost.
+The workaround is the spacing rule of section Time sync, which counts the
+releases of ``exp_rst_n`` as well. No simulation of release 1.0 with time
+syncs at least 24 ticks apart overflowed the queue (hit concentrator plan,
+section Spacing in simulation), and release 1.0 then behaves as release 1.1.
+In release 1.0 the frame sequence number grows by one for each frame sent,
+which equals the count of closes while no frame is lost.

@@ -153,8 +153,7 @@ Time sync
 ~~~~~~~~~
 
 ``time_sync`` is sampled together with the hits. Your board must send each
-time sync as a pulse of 1 to 12 ticks, and must leave at least 24 ticks
-(567 ns) from the last tick of one pulse to the first tick of the next.
+time sync as a pulse of 1 to 12 ticks.
 
 A sample with ``time_sync`` = 1 is accepted when it falls on tick 0 or on
 ticks 12 to 31, counting from the last window open, and is ignored on ticks 1
@@ -168,15 +167,27 @@ resync and the next three windows are blank. Their hits are counted as CLOSED,
 and their frames carry no hits. A time sync during blank windows starts a new
 count of four.
 
+Your board must keep its resyncs apart. Each time sync pulse must start at
+least 24 ticks (567 ns) after the last tick of the previous one. A pulse can
+act on any of its ticks, so accepted time syncs are then at least 24 ticks
+apart. A release of ``exp_rst_n`` is a resync on the third or fourth rising
+edge of ``exp_clk`` after ``exp_rst_n`` rises (section Hit input), so for
+this rule it counts as a pulse that lasts from the rise of ``exp_rst_n`` to
+the fourth rising edge after it. The end of a ``core_clk`` reset is not
+counted, because that reset empties the frame queue and the resync after it
+closes no window.
+
 Time syncs closer than 24 ticks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A board that breaks the spacing rule gets the same acceptance as above. Each
-sample with ``time_sync`` = 1 on ticks 1 to 11 after a window open is ignored
-and counted nowhere, and each one on tick 12 or later is taken as a resync, so
-a level held for more than 12 ticks opens a window every 12 ticks. A time sync
-taken while the core is still closing the windows of the previous open is
-handled after that close, so the frame of the previous close goes out first.
+A board that breaks the spacing rule of section Time sync, with time syncs,
+with releases of ``exp_rst_n`` or with both, gets the same acceptance as
+above. Each sample with ``time_sync`` = 1 on ticks 1 to 11 after a window
+open is ignored and counted nowhere, and each one on tick 12 or later is
+taken as a resync, so a level held for more than 12 ticks opens a window
+every 12 ticks. A time sync taken while the core is still closing the
+windows of the previous open is handled after that close, so the frame of
+the previous close goes out first.
 
 Resyncs this close can close windows faster than their frames go out. The
 block keeps the frames of up to four closed windows waiting for the output.
@@ -188,8 +199,12 @@ judgement up to and including the core cycle two cycles before its header
 appears on ``out_data`` (``out_start`` = 1). A frame whose header appears two
 cycles after a judgement therefore still counts in it, and a window judged
 then with four frames waiting is dropped although one of them is about to
-leave. With time syncs at least 24 ticks apart no frame is dropped, so the
-spacing rule is the condition for lossless operation.
+leave. With every resync kept to the spacing rule no frame is dropped, so
+the rule is the condition for lossless operation.
+
+Within the SLOTS limit of section Throughput the frame of a loaded window is
+never dropped. Every dropped window is then blank, most often a window 0
+that a time sync opened (first bit set), so a drop loses no hit.
 
 A dropped frame is never sent, in whole or in part. The drop shows at the
 ports as follows.
@@ -200,11 +215,16 @@ ports as follows.
   closed.
 * When the sequence number of a frame (section Frame format) exceeds that
   of the frame before it by k + 1 (modulo 256), the frames of the k windows
-  that closed between those two frames were dropped. The first frame after a
-  ``core_clk`` reset starts again at 0.
+  that closed between those two frames were dropped. Their window numbers
+  follow from the frames on either side only when no resync lies between
+  those frames, because a resync restarts the numbering at 0.
+* The first frame after a ``core_clk`` reset has sequence number 0, which
+  the stream cannot tell from a gap. Your receiver must learn of
+  ``core_clk`` resets from the board.
 * The hits of a dropped window were counted when they reached the core, as in
   any window. Its stored hits are also added to the BUDGET counter of their
-  link (section Registers). A dropped blank window adds nothing.
+  link (section Registers), where they cannot be told from the hits cut by
+  the slot budget. A dropped blank window adds nothing.
 * The ring buffer space of a dropped window is freed within a few core
   cycles of the drop, long before a later window can use it, so the windows
   that follow store their hits as usual.
@@ -275,7 +295,7 @@ Frame output
 ------------
 
 The block sends one frame for each window, in window order, on
-``out_data``. Time syncs closer than the spacing rule can make it drop a
+``out_data``. Resyncs closer than the spacing rule can make it drop a
 frame (section Time syncs closer than 24 ticks). A frame is a header, the
 hit words, a trailer and a CRC word.
 ``out_valid`` is 1 on every word of a frame, with no gap inside a frame.
@@ -377,10 +397,16 @@ Throughput
 
 The output sends one word per ``core_clk`` cycle. A full frame is SLOTS + 3
 words, and a window is 63.50 core cycles at 84.0 MHz and 66.15 at 87.5 MHz.
-SLOTS must not exceed 60 at 84.0 MHz or 63 at 87.5 MHz. With a larger value
-the register accepts the write, but under full load the output falls behind
-and the frame contents are not specified. With all eight links loaded beyond
-the slot count, every frame after warm-up carries SLOTS hits.
+SLOTS must not exceed 60 at 84.0 MHz or 63 at 87.5 MHz. With all eight
+links loaded beyond the slot count, every frame after warm-up carries SLOTS
+hits.
+
+With a larger value the register accepts the write, but under full load the
+output falls behind. Hits are then counted CLOSED while their window's
+buffer still holds a window that has not been read out (rule 9 of section
+Hit acceptance), and a loaded window can close before the window that used
+its buffer four windows earlier has been read. The frame contents, the
+counters and the drops are then not specified.
 
 
 AHB-Lite slave
@@ -518,8 +544,7 @@ limits given, is unmapped. Reads have no side effect.
    * - 8
      - BUDGET
      - stored hit not sent, because of the slot budget or because its
-       window's frame was dropped, added when the frame is built or one core
-       cycle after the drop
+       window's frame was dropped
    * - 9
      - CLOSED
      - hit for a blank window, late hit for a window that opened with a
@@ -529,15 +554,24 @@ Counters 0 to 7 and 9 count each hit that reaches the core once, so their sum
 is the number of such hits. BUDGET counts a subset of STORED, since every hit
 that it counts was stored first.
 
+BUDGET takes the unsent hits of a frame in the core cycle in which the
+frame's trailer is on ``out_data``, so it holds them from the cycle with
+``out_end`` = 1. It takes the stored hits of a dropped window one core cycle
+after the drop, which is 8 core cycles after the window's close. An access
+in those cycles resolves as section Concurrent requests gives.
+
 
 Concurrent requests
 -------------------
 
 The table gives the outcome wherever two requests can meet on one register,
-counter, channel, bin, window or frame. The close of window N takes place two
-``exp_clk`` cycles plus 20 to 22 ``core_clk`` cycles after the ``exp_clk``
-edge that samples tick 0 of window N + 2. A resync that closes two windows
-closes the newer one a cycle later.
+counter, channel, bin, window or frame. A window is closed by the open of
+a later window. The close takes place two ``exp_clk`` cycles plus 20 to 22
+``core_clk`` cycles after the ``exp_clk`` edge that samples tick 0 of the
+window whose open closes it. That is normally the second window opened after
+it (window N + 2 for window N). A resync closes every window still open, and
+for these windows it is the window that the resync opens. When a resync
+closes two windows, the newer closes one core cycle after the older.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +612,8 @@ closes the newer one a cycle later.
      - The frame still counts as waiting, so with four frames waiting the
        window's frame is dropped. A judgement comes 7 core cycles after its
        close, so it has the same spread of three core cycles as the close
-       (for window N, two ``exp_clk`` cycles plus 27 to 29 ``core_clk``
-       cycles after the edge given above). A frame whose header appears two
+       (two ``exp_clk`` cycles plus 27 to 29 ``core_clk`` cycles after the
+       edge that the close counts from). A frame whose header appears two
        or three cycles after the first cycle of that spread may or may not
        count (order free). One whose header appears later always counts, and
        one whose header appears earlier never does.

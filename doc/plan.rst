@@ -204,11 +204,11 @@ window open and waits for the acknowledge before the next. A window that
 opens while its predecessor is still unsent (only possible after a reset)
 opens as a resync instead, so that no window is unknown to the core.
 
-The board must keep its time syncs at least 24 ticks apart, each a pulse of
-1 to 12 ticks with 24 ticks from the last tick of one pulse to the first tick
-of the next. A board that breaks this rule still meets the filter above. A
-time sync on ticks 1 to 11 after an open is ignored and counted nowhere, and
-one on tick 12 or later is a resync. One sampled while the core drains the
+The board's spacing rule, which covers every resync that closes windows
+(accepted time syncs and releases of ``exp_rst_n``), is given in the hit
+concentrator interface specification, section Time sync. A board that breaks
+it still meets the filter above. A time sync on ticks 1 to 11 after an open
+is ignored and counted nowhere, and one on tick 12 or later is a resync. One sampled while the core drains the
 previous open reaches the core after that drain, so the previous close goes
 out first.
 
@@ -236,6 +236,21 @@ depth that never overflows would have to hold every descriptor that arrives
 while those frames drain, and it would rest on a bound of their number over
 every pattern of time syncs and resets, so the rates alone give no safe
 depth.
+
+Within the SLOTS limit only blank windows can find the queue full. The first
+resync of a burst closes the two loaded windows W-1 and W while at most the
+frame of W-2 waits (section Resync and blank windows). After that, the first
+window that can hold hits is the fourth after the window that the last
+resync opened. A resync on its tick 12, 140 ticks after the last resync,
+closes it at the earliest, and its judgement follows two ``exp_clk`` cycles
+plus 27 core cycles later. That is about 309 core cycles after the resync at
+84.0 MHz and 321 at 87.5 MHz, while the loaded frames that waited at the
+resync are read out by 212 and 221 cycles. Only blank frames of 3 words can
+still wait then, so the frame of a loaded window is never dropped. With SLOTS
+above its limit the output falls behind under full load, a loaded window can
+close on a ring quarter that has not been read out (the ring buffer's
+assertion on a close rejects this), and the interface specification leaves
+the frames unspecified (section Throughput).
 
 Release 1.0 let a descriptor that found the merge's queue full overwrite a
 waiting one (hit concentrator integration notes, section Errata of release
@@ -348,7 +363,7 @@ merge's queue, and compared every frame and counter with the model.
      - 0
      - 0
    * - 23 to 29
-     - 1,280
+     - 1,240
      - 3
      - 0
      - 0
@@ -361,26 +376,52 @@ merge's queue, and compared every frame and counter with the model.
 At 12 ticks under random load a link's readout queue overflowed as well.
 Spacings drawn at random from 24 to 40 ticks (360 runs of 40 time syncs) and
 from 32 to 48 ticks (240 runs) never queued more than three descriptors and
-matched the model. The 24-tick rule therefore keeps one queue entry spare and
-lies 7 ticks above the widest spacing that overflowed. The ``sync_breach`` run
-sends 20 time syncs 24 ticks apart behind full frames, and on release 1.0 the
+matched the model. The 24-tick rule lies 7 ticks above the widest spacing
+that overflowed, and it kept the queue from overflowing in every pattern that
+was run. It does not keep an entry spare. At 87.5 MHz with 63 slots, time
+syncs on tick 12 of a loaded window and 44 and 88 ticks later put four
+descriptors in the queue, without a drop. The ``sync_breach`` run sends 20
+time syncs 24 ticks apart behind full frames, and on release 1.0 the
 ``sync_overflow`` run reproduces the overflow.
 
 Release 1.1 drops a frame only where a descriptor finds four in the merge's
 queue, and up to that point it takes the same decisions as release 1.0. In
-the runs from 23 ticks up, where release 1.0 never queued more than three,
-release 1.1 therefore drops nothing. At 18 to 22 ticks release 1.0 queued
-four without an overflow, because a frame start in the cycle of a push freed
-an entry at the same edge. Release 1.1 counts that frame as still waiting,
+the runs of the table from 23 ticks up, where release 1.0 never queued more
+than three, release 1.1 therefore drops nothing. At 18 to 22 ticks release
+1.0 queued four without an overflow, because a frame start in the cycle of a
+push freed an entry at the same edge. Release 1.1 counts that frame as still waiting,
 so it can drop a frame there. The 24-tick rule lies 2 ticks above the widest
 spacing at which release 1.0 queued four.
 
-In release 1.1 the ``sync_overflow`` and ``sync_sweep`` runs check the drop
-policy against the model. The ``sync_sweep`` run sends eight time syncs at
-each spacing from 12 to 24 ticks behind full frames, from ticks 12 and 22,
-and fails unless frames are dropped at 12 ticks and none at 24, where at
-most three descriptors may be queued. Their figures are not recorded here
-yet.
+In release 1.1 the runs below check the drop policy. All but ``slots_over``
+compare every frame, sequence gap and counter with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus and check
+   * - ``sync_overflow``
+     - The level of 50 ticks of section Verification, at 84.0 MHz with 60
+       slots. It fails unless a frame is dropped.
+   * - ``sync_sweep``
+     - The same level, then eight time syncs at each spacing from 12 to 24
+       ticks behind full frames, from ticks 12 and 22, and three time syncs
+       44 ticks apart from tick 12 of a loaded window. It runs at 84.0 MHz
+       with 60 slots and at 87.5 MHz with 63 slots, and fails unless frames
+       are dropped at 12 ticks and none at 24 ticks or in the 44-tick
+       pattern.
+   * - ``sync_reset_burst``
+     - Time syncs 24 ticks apart behind full frames, with a minimum-length
+       ``exp_rst_n`` pulse released between each two, so that resyncs come
+       about 12 ticks apart.
+   * - ``slots_over``
+     - SLOTS = 63 at 84.0 MHz under full load, above the limit. The frame
+       contents are not specified there, so it checks the format and CRC of
+       every frame and the assertions of the RTL.
+
+Their figures are not recorded here yet.
 
 
 Hit pipeline and ring buffer
@@ -615,9 +656,12 @@ count into ``queue_sequence`` beside its descriptor, and the entry at the
 head gives the framer its sequence number (``header_sequence``).
 
 At a frame end the merge reports each link's unsent hits (stored less sent)
-to that link's BUDGET counter in the next cycle. A drop reports the dropped
-window's stored hits on the same path and with the same timing, and when a
-frame end and a drop fall in one cycle, the two amounts go out as one report.
+to that link's BUDGET counter in the next cycle. ``frame_end`` comes in the
+cycle in which the framer loads the trailer, so the report is registered
+with the trailer word and the counter adds it at the edge that puts the CRC
+word on the pins. A drop reports the dropped window's stored hits on the
+same path and with the same timing, and when a frame end and a drop fall in
+one cycle, the two amounts go out as one report.
 Each link's report is the sum of the two amounts, each zero when its event
 is absent, through one adder. A report is ``BUDGET_WIDTH`` bits wide, 7 below
 64 channels and 8 from 64, so that two amounts of up to min(``CHANNELS``, 64)
@@ -1393,7 +1437,8 @@ With 48 channels a link stores at most 48 hits a window, so in the
 follow each other back to back, and the merge never waits.
 
 The ``sync_overflow`` run holds ``time_sync`` at 1 for 50 ticks behind full
-frames, which fills the merge's frame descriptor queue (section Frame
+frames, rising on tick 12 of a loaded window, so that five windows open 12
+ticks apart and fill the merge's frame descriptor queue (section Frame
 descriptor queue). It fails on the frozen RTL of release 1.0, so it is not in
 that release's sign-off list, and ``make sync-overflow`` runs it on the
 frozen sources and fails. On release 1.1 it checks the drops against the
