@@ -317,8 +317,10 @@ congestion-map: grt
 
 # Worst ten setup paths at ss and hold paths at ff in functional mode, from
 # the last whole sign-off of each revision
+WORST_PATH_RUNS ?= $(TOP)_queue_fix $(TOP)_stepping_b_queue_fix
+
 worst-paths:
-	for name in $(TOP) $(TOP)_stepping_b; do \
+	for name in $(WORST_PATH_RUNS); do \
 		for check in "max ss_100C_1v60" "min ff_n40C_1v95"; do \
 			set -- $$check; \
 			python3 scripts/worst_paths.py build/signoff/$$name/timing/func/$$2/sta.tsv $$1 10 || exit 1; \

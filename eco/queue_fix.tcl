@@ -382,30 +382,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco: flops on core clock leaves by unit: [llength [dict keys $candidates]] units, for example [lrange [dict keys $candidates] 0 5]"
 
-# Core clock leaves by the place of their driver, with their sink counts
+# Core clock leaves by the middle of their sinks, with their sink counts
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
     set sinks 0
-    set place ""
+    set sum_x 0
+    set sum_y 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set place [[$iterm getInst] getLocation]
-        } else {
-            incr sinks
-        }
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+        incr sinks
     }
-    if {$place ne ""} { lappend leaves [list $net {*}$place $sinks] }
+    if {$sinks > 0} { lappend leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks 0] }
 }
 puts "eco: [llength $leaves] core clock leaves"
 
-# Take the leaf whose driver is nearest, while it has room
+# Take the nearest leaf that is not among the fullest and has taken fewer
+# than two new sinks. The leaves' pin slew stood at up to 118 ps of the 150
+# allowed at typical, and adding ten sinks to one leaf broke it.
 proc nearest_leaf {x y} {
     set best -1
     set best_distance 0
     for {set index 0} {$index < [llength $::leaves]} {incr index} {
-        lassign [lindex $::leaves $index] net leaf_x leaf_y sinks
-        if {$sinks >= 16} continue
+        lassign [lindex $::leaves $index] net leaf_x leaf_y sinks added
+        if {$sinks > 12 || $added >= 2} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best < 0 || $distance < $best_distance} {
             set best $index
@@ -413,8 +416,8 @@ proc nearest_leaf {x y} {
         }
     }
     if {$best < 0} { utl::error ECO 10 "no clock leaf has room" }
-    lset ::leaves $best 3 [expr {[lindex $::leaves $best 3] + 1}]
-    return [list [lindex $::leaves $best 0] $best_distance]
+    lset ::leaves $best 4 [expr {[lindex $::leaves $best 4] + 1}]
+    return [list [lindex $::leaves $best 0] $best_distance [lindex $::leaves $best 1] [lindex $::leaves $best 2]]
 }
 
 set farthest_leaf 0
@@ -434,8 +437,11 @@ foreach flop $new_flops {
         }
     }
     if {$best eq ""} { utl::error ECO 8 "no flop of $unit for [$flop getName]" }
-    lassign [nearest_leaf $x $y] leaf leaf_distance
+    lassign [nearest_leaf $x $y] leaf leaf_distance leaf_x leaf_y
     set farthest_leaf [expr {max($farthest_leaf, $leaf_distance)}]
+
+    # Stand among the leaf's sinks, so that its clock wire stays short
+    $flop setLocation $leaf_x $leaf_y
     foreach pin {CLK SCE RESET_B} {
         set iterm [$flop findITerm $pin]
         if {$iterm eq "NULL"} continue
@@ -448,7 +454,7 @@ foreach flop $new_flops {
     }
 }
 
-puts [format "eco: %d new flops on core clock leaves, the farthest %.1f um from its leaf driver" \
+puts [format "eco: %d new flops on core clock leaves, the farthest %.1f um from the middle of its leaf" \
     [llength $new_flops] [expr {$farthest_leaf / double([$block getDbUnitsPerMicron])}]]
 
 # Stitch the new flops, nearest first, into the core chain link nearest to them
