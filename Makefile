@@ -366,9 +366,20 @@ signoff: final
 	$(MAKE) --no-print-directory queue-fix-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-touch || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
-	signoff run signoff/$(TOP)_queue_fix.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(QUEUE_FIX)/signoff.failed
-	signoff run signoff/$(TOP)_stepping_b_queue_fix.toml -j $(THREADS) $(SIGNOFF_ARGS) || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory -j 2 queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	@test ! -f $(QUEUE_FIX)/signoff.failed
+
+# The two whole sign-offs of release 1.1 side by side, each on 7 threads
+SIGNOFF_THREADS := 7
+
+.PHONY: queue-fix-signoff-base queue-fix-signoff-stepping-b
+queue-fix-signoff-base:
+	signoff run signoff/$(TOP)_queue_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(QUEUE_FIX)/signoff_base.log 2>&1; \
+		status=$$?; cat $(QUEUE_FIX)/signoff_base.log; exit $$status
+
+queue-fix-signoff-stepping-b:
+	signoff run signoff/$(TOP)_stepping_b_queue_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(QUEUE_FIX)/signoff_stepping_b.log 2>&1; \
+		status=$$?; cat $(QUEUE_FIX)/signoff_stepping_b.log; exit $$status
 
 # Release 1.0: its base and stepping B, their checks and whole sign-offs
 signoff-release-1.0: final
@@ -481,7 +492,7 @@ ci:
 
 # Release 1.1: the frame queue fix as a patch on a copy of the frozen sources
 QUEUE_FIX_SRC := $(QUEUE_FIX)/src
-QUEUE_FIX_PATCHES := $(wildcard eco/queue_fix*.patch)
+QUEUE_FIX_PATCHES := eco/queue_fix.patch eco/queue_fix_bench.patch
 
 .PHONY: queue-fix-src
 queue-fix-src:
@@ -572,7 +583,7 @@ queue-fix-touch:
 QUEUE_FIX_DFT := $(QUEUE_FIX)/dft
 
 .PHONY: queue-fix-checks queue-fix-equiv queue-fix-scan-flush queue-fix-xcheck queue-fix-targets
-queue-fix-checks: queue-fix-equiv queue-fix-scan-flush queue-fix-xcheck queue-fix-targets
+queue-fix-checks: queue-fix-equiv queue-fix-scan-flush queue-fix-xcheck queue-fix-targets queue-fix-injection
 
 queue-fix-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
 queue-fix-equiv:
@@ -588,6 +599,35 @@ queue-fix-scan-flush:
 		$(call scan_netlist_run,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_DFT)/flush_b) && \
 		$(call scan_flush_run,$(QUEUE_FIX_DFT)/flush_b/netlist.v,$(QUEUE_FIX_DFT)/flush_b),\
 		$(QUEUE_FIX_DFT)/flush_b/scan_flush.log,^SCAN FLUSH PASS)
+
+# Loaded drops by error injection: a copy of the patched sources whose
+# testbench forces the merge's full flag at chosen loaded pushes, since no
+# port stimulus within the SLOTS limit drops a loaded window. It reaches
+# inside the design, so it stands outside the sign-off's run list.
+QUEUE_FIX_INJECTION := $(QUEUE_FIX)/injection
+QUEUE_FIX_INJECTION_RTL = $(addprefix $(QUEUE_FIX_INJECTION)/,$(RTL_FILES))
+QUEUE_FIX_INJECTION_BENCH = $(addprefix $(QUEUE_FIX_INJECTION)/,$(BENCH_FILES))
+
+.PHONY: queue-fix-injection queue-fix-injection-selftest
+queue-fix-injection: queue-fix-src
+	rm -rf $(QUEUE_FIX_INJECTION) && cp -r $(QUEUE_FIX_SRC) $(QUEUE_FIX_INJECTION)
+	patch -s -p1 -d $(QUEUE_FIX_INJECTION) < eco/queue_fix_injection.patch
+	$(call bench_check,queue-fix-injection 84.0 MHz,\
+		$(call bench_run,$(QUEUE_FIX_INJECTION_RTL) $(QUEUE_FIX_INJECTION_BENCH),+test=sync_sweep +period_ns=$(BASE_PERIOD)),\
+		$(QUEUE_FIX_INJECTION)/sync_sweep_84.log)
+	$(call bench_check,queue-fix-injection 87.5 MHz,\
+		$(call bench_run,$(QUEUE_FIX_INJECTION_RTL) $(QUEUE_FIX_INJECTION_BENCH),+test=sync_sweep +slots=63 +period_ns=$(STEPPING_B_PERIOD)),\
+		$(QUEUE_FIX_INJECTION)/sync_sweep_875.log)
+
+# The injection run must fail when a dropped window's quarter is never
+# reopened
+queue-fix-injection-selftest: queue-fix-src
+	rm -rf $(QUEUE_FIX_INJECTION)_case && cp -r $(QUEUE_FIX_SRC) $(QUEUE_FIX_INJECTION)_case
+	patch -s -p1 -d $(QUEUE_FIX_INJECTION)_case < eco/queue_fix_injection.patch
+	patch -s -p1 -d $(QUEUE_FIX_INJECTION)_case < tests/cases/injection/no_drop_release.patch
+	$(call dft_expect_failure,queue-fix-injection-selftest,\
+		$(call bench_run,$(addprefix $(QUEUE_FIX_INJECTION)_case/,$(RTL_FILES) $(BENCH_FILES)),+test=sync_sweep +period_ns=$(BASE_PERIOD)),\
+		$(QUEUE_FIX_INJECTION)_case/sync_sweep.log,BENCH FAIL)
 
 queue-fix-xcheck:
 	$(call dft_check,queue-fix-xcheck,\

@@ -61,7 +61,18 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
    class concentrator_model;
      int channels;
      int errors;
-@@ -439,6 +455,19 @@
+@@ -416,6 +432,10 @@
+     int exp_release_cycle;
+     bit timer_started;
+     bit phase_uncertain;
++
++    // Set while the bench releases the exp reset at a falling edge, where the simulator's synchronizer lets go at
++    // the third rising edge
++    bit release_exact;
+     bit core_pin_low;
+     int core_assert_cycle;
+     int core_release_cycle;
+@@ -439,6 +459,19 @@
  
      frame_record expected[$];
  
@@ -81,7 +92,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
      function new(input int channels_value = 64);
        channels = channels_value;
        committed = new(channels_value);
-@@ -477,6 +506,13 @@
+@@ -477,6 +510,13 @@
        ignored_syncs = 0;
        await_sync = 0;
        processed_cycle = -1;
@@ -95,7 +106,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
      endfunction
  
      function void set_channels(input int channels_value);
-@@ -517,8 +553,9 @@
+@@ -517,8 +557,9 @@
        items.insert(position, item);
      endfunction
  
@@ -106,7 +117,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
        item = new;
        item.kind = ITEM_CLOSE;
        item.key = cycle;
-@@ -578,10 +615,10 @@
+@@ -578,10 +619,10 @@
          window.prev_ok = !current.blank && !current.phantom;
        if (resync) begin
          foreach (at_core[index])
@@ -119,7 +130,16 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
          at_core.pop_front();
        end
        at_core.push_back(window);
-@@ -976,6 +1013,81 @@
+@@ -679,7 +720,7 @@
+       timer_running = !exp_reset && cycle >= exp_release_cycle + EXP_RELEASE_CYCLES;
+       if (timer_running && !timer_started) begin
+         timer_started = 1;
+-        phase_uncertain = 1;
++        phase_uncertain = !release_exact;
+         open_window(cycle, 0, 1);
+       end else if (timer_running) begin
+         int next_tick;
+@@ -976,6 +1017,81 @@
        return (int'(entry.corrected[9:0]) << 4) | (entry.link << 1) | entry.slot;
      endfunction
  
@@ -201,7 +221,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
      // Window budget, readout and merge of one closed window
      function void close_window(input window_record window, input int cycle);
        frame_record frame;
-@@ -994,11 +1106,14 @@
+@@ -994,11 +1110,14 @@
        int optional_total;
        int stored_total;
        stored_hit_t candidates[$];
@@ -216,7 +236,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
        close_registers(cycle, 0, slots_old, class_old);
        close_registers(cycle, 1, slots_new, class_new);
        if (!window.blank && (slots_old != slots_new || class_old != class_new))
-@@ -1018,6 +1133,8 @@
+@@ -1018,6 +1137,8 @@
        frame.budget_flags = 8'd0;
        frame.stored_required = 0;
        frame.required_hits = 0;
@@ -225,7 +245,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
        if (window.blank) begin
          expected.push_back(frame);
          return;
-@@ -1108,13 +1225,20 @@
+@@ -1108,13 +1229,20 @@
          end
        end
  
@@ -251,7 +271,7 @@ diff -ruN a/model/hit_concentrator_model.sv b/model/hit_concentrator_model.sv
            last_budget_cycle[link] = cycle;
          end
        end
-@@ -1164,6 +1288,10 @@
+@@ -1164,6 +1292,10 @@
        end
        processed_cycle = cycle;
        commit_history(cycle);
@@ -448,7 +468,7 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
      $display("AHB wait states: read %0d to %0d, write %0d to %0d", read_waits_min, read_waits_max, write_waits_min,
               write_waits_max);
      begin
-@@ -1416,26 +1484,154 @@
+@@ -1416,26 +1484,220 @@
      check_counters(8'hFF);
    endtask
  
@@ -502,8 +522,6 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
      traffic = TRAFFIC_FULL;
      wait_windows(6);
      check_syncs("start-up", 1, 0);
--
--    $display("[%0t] full load, then time sync held for 50 ticks from tick 12", $time);
 +    sync_level(50);
 +    wait_windows(6);
 +    drain();
@@ -530,12 +548,7 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
 +    int dropped;
 +    int most;
 +    wait_windows(6);
-     wait_tick(2);
--    first = tick_cycle(0, 12);
--    for (int tick = 0; tick < 50; tick++)
--      plan_sync(first + tick);
--    wait_exp(first + 52 - exp_cycle);
--    check_syncs("level of 50 ticks", 5, 45);
++    wait_tick(2);
 +    queue_summary(phase, dropped, most);
 +    if (spacing == SWEEP_LEVEL && dropped == 0)
 +      fail("level of 50 ticks dropped no frame");
@@ -544,6 +557,73 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
 +      if (most > sweep_most[spacing])
 +        sweep_most[spacing] = most;
 +    end
++  endtask
+ 
+-    $display("[%0t] full load, then time sync held for 50 ticks from tick 12", $time);
++  // Time syncs on tick 12 of a loaded window, then 44 and 88 ticks later
++  task automatic sync_pattern_44();
++    int first;
++    int dropped;
++    int most;
++    $display("[%0t] full load, then time syncs on tick 12 and 44 and 88 ticks later", $time);
+     wait_tick(2);
+     first = tick_cycle(0, 12);
+-    for (int tick = 0; tick < 50; tick++)
+-      plan_sync(first + tick);
+-    wait_exp(first + 52 - exp_cycle);
+-    check_syncs("level of 50 ticks", 5, 45);
++    plan_sync(first);
++    plan_sync(first + 44);
++    plan_sync(first + 88);
++    wait_exp(first + 90 - exp_cycle);
++    check_syncs("syncs 44 ticks apart", 3, 0);
+     wait_windows(6);
++    wait_tick(2);
++    queue_summary("syncs 44 ticks apart", dropped, most);
++    $display("[%0t] syncs 44 ticks apart: %0d frames dropped, at most %0d descriptors queued", $time, dropped, most);
++    if (dropped != 0)
++      fail($sformatf("syncs 44 ticks apart dropped %0d frames", dropped));
++  endtask
++
++  // Time syncs behind full frames, each followed by a minimum-length exp reset whose release is a resync
++  // Each reset falls after tick 4 of the window that the time sync opens, because a reset closer to a window open
++  // may absorb the open. The links stay quiet, so that no hit is lost at a reset.
++  localparam int BURST_ROUNDS = 4;
++  localparam int RESET_TICKS = 8;
++
++  task automatic reset_bursts();
++    int first;
++    int dropped;
++    int most;
++    $display("[%0t] full load, then %0d time syncs, each followed by an exp reset of %0d ticks", $time, BURST_ROUNDS,
++             RESET_TICKS);
++    wait_tick(2);
++    for (int link = 0; link < LINKS; link++)
++      quiet[link] = 1'b1;
++    first = tick_cycle(0, 12);
++    model.release_exact = 1'b1;
++    for (int round = 0; round < BURST_ROUNDS; round++) begin
++      plan_sync(first);
++      wait_exp(first + 4 - exp_cycle);
++      exp_rst_n = 1'b0;
++      wait_exp(RESET_TICKS);
++      exp_rst_n = 1'b1;
++      do
++        @(negedge exp_clk);
++      while (!model.timer_started);
++      if (model.tick != 0)
++        fail($sformatf("exp reset release restarts the timer at tick %0d", model.tick));
++      $display("[%0t] resync at exp cycle %0d, %0d ticks after the time sync", $time, exp_cycle, exp_cycle - first);
++      first = exp_cycle + 12;
++    end
++    model.release_exact = 1'b0;
++    for (int link = 0; link < LINKS; link++)
++      quiet[link] = 1'b0;
++    check_syncs("exp reset bursts", BURST_ROUNDS, 0);
++    wait_windows(6);
++    wait_tick(2);
++    queue_summary("exp reset bursts", dropped, most);
++    $display("[%0t] exp reset bursts: %0d frames dropped, at most %0d descriptors queued", $time, dropped, most);
 +  endtask
 +
 +  task automatic test_sync_sweep();
@@ -568,7 +648,7 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
 +      last_spacing = SYNC_SPACING;
 +    end
 +    traffic = TRAFFIC_FULL;
-     wait_windows(6);
++    wait_windows(6);
 +    check_syncs("start-up", 1, 0);
 +    queue_summary("start-up", dropped, most);
 +
@@ -596,6 +676,10 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
 +      end
 +    end
 +    sweep_settle(phase, previous);
++
++    // The pattern of syncs 44 ticks apart, and exp resets between syncs
++    sync_pattern_44();
++    reset_bursts();
      drain();
      check_counters(8'hFF);
 +    check_counter_rules();
@@ -612,7 +696,7 @@ diff -ruN a/tb/hit_concentrator_tb.sv b/tb/hit_concentrator_tb.sv
    endtask
  
    // Bin overflow and duplicate channels, with hits of three live windows on one channel
-@@ -1908,6 +2104,7 @@
+@@ -1908,6 +2170,7 @@
        "time_sync": test_time_sync();
        "sync_breach": test_sync_breach();
        "sync_overflow": test_sync_overflow();
