@@ -178,8 +178,7 @@ that covers each case.
        that a resync closes, the window that the resync opens. The newer of
        two windows closed by one resync closes a cycle later.
      - fixed
-     - ``sync_overflow``, ``sync_sweep`` (every frame compared with the
-       model)
+     - ``sync_sweep`` (every frame compared with the model)
    * - Q2
      - At 87.5 MHz with 63 slots, time syncs on tick 12 of a loaded window
        and 44 and 88 ticks later put four descriptors in the queue without
@@ -190,7 +189,8 @@ that covers each case.
        pattern run and that four descriptors can be queued. The claim of a
        spare entry is removed.
      - fixed
-     - ``sync_sweep`` (44-tick pattern at both clocks)
+     - ``sync_sweep`` (44-tick pattern at both clocks, three queued in
+       its timing)
    * - Q3
      - A board keeps its time syncs 24 ticks apart and pulses ``exp_rst_n``
        between them. Each release is a resync, so resyncs come 12 ticks
@@ -200,7 +200,7 @@ that covers each case.
        counts as a pulse from its rise to the fourth ``exp_clk`` edge after
        it.
      - fixed
-     - ``sync_reset_burst``
+     - ``sync_sweep`` (``exp_rst_n`` bursts)
    * - Q4
      - The specification did not say which frames a burst can drop. Within
        the SLOTS limit a loaded window is judged about 309 core cycles or
@@ -213,9 +213,9 @@ that covers each case.
        no claim of correct frames is made, because hits are counted CLOSED
        while their quarter is unread and a loaded window can close on a
        quarter that has not been read out.
-     - fixed within the limit
-     - ``sync_sweep``, ``slots_over`` (63 slots at 84.0 MHz under full
-       load)
+     - fixed
+     - ``sync_sweep`` (blank drops), ``make queue-fix-injection`` (loaded
+       drops by error injection)
    * - Q5
      - A receiver sees a sequence gap. It cannot name the lost windows when
        a resync lies inside the gap, takes the restart at 0 after a
@@ -226,8 +226,7 @@ that covers each case.
        notes, with the receiver told to learn of resets from the board.
        No RTL change.
      - fixed
-     - ``sync_overflow``, ``sync_sweep`` (sequence gaps checked against
-       the model)
+     - ``sync_sweep`` (sequence gaps checked against the model)
    * - Q6
      - The table of release 1.0 spacing runs gives 1,280 runs at 23 to 29
        ticks. Four spacings with random load (280 runs each) and three

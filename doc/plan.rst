@@ -389,12 +389,16 @@ queue, and up to that point it takes the same decisions as release 1.0. In
 the runs of the table from 23 ticks up, where release 1.0 never queued more
 than three, release 1.1 therefore drops nothing. At 18 to 22 ticks release
 1.0 queued four without an overflow, because a frame start in the cycle of a
-push freed an entry at the same edge. Release 1.1 counts that frame as still waiting,
-so it can drop a frame there. The 24-tick rule lies 2 ticks above the widest
-spacing at which release 1.0 queued four.
+push freed an entry at the same edge. Release 1.1 counts that frame as still
+waiting, so it could drop a frame there, although none of its runs did. The
+24-tick rule lies 2 ticks above the widest spacing at which release 1.0
+queued four.
 
-In release 1.1 the runs below check the drop policy. All but ``slots_over``
-compare every frame, sequence gap and counter with the model.
+In release 1.1 the runs below check the drop policy, and each compares every
+frame, sequence gap and counter with the model. ``sync_sweep`` is on the
+sign-off's run list of both release 1.1 configurations, each at its own
+clock. It opens with the level of ``sync_overflow``, which stays a run of its
+own but is not on the lists, since they are full at twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -403,25 +407,77 @@ compare every frame, sequence gap and counter with the model.
    * - Run
      - Stimulus and check
    * - ``sync_overflow``
-     - The level of 50 ticks of section Verification, at 84.0 MHz with 60
-       slots. It fails unless a frame is dropped.
+     - The level of 50 ticks of section Verification. It fails unless a
+       frame is dropped.
    * - ``sync_sweep``
      - The same level, then eight time syncs at each spacing from 12 to 24
-       ticks behind full frames, from ticks 12 and 22, and three time syncs
-       44 ticks apart from tick 12 of a loaded window. It runs at 84.0 MHz
-       with 60 slots and at 87.5 MHz with 63 slots, and fails unless frames
-       are dropped at 12 ticks and none at 24 ticks or in the 44-tick
-       pattern.
-   * - ``sync_reset_burst``
-     - Time syncs 24 ticks apart behind full frames, with a minimum-length
-       ``exp_rst_n`` pulse released between each two, so that resyncs come
-       about 12 ticks apart.
-   * - ``slots_over``
-     - SLOTS = 63 at 84.0 MHz under full load, above the limit. The frame
-       contents are not specified there, so it checks the format and CRC of
-       every frame and the assertions of the RTL.
+       ticks behind full frames, from ticks 12 and 22, three time syncs 44
+       ticks apart from tick 12 of a loaded window, and four rounds of time
+       syncs 24 ticks apart with a minimum-length ``exp_rst_n`` pulse
+       between each two, whose releases bring resyncs 15 and 12 ticks
+       apart (an ``exp_clk`` reset within 4 ticks of a window open is not
+       specified, so they can come no closer). It fails unless frames are
+       dropped at 12 ticks, and if any is dropped or more than three are
+       queued at 24 ticks.
+   * - ``make queue-fix-injection``
+     - ``sync_sweep`` from a copy of the testbench that forces the merge's
+       full flag at chosen loaded pushes, since no port stimulus within the
+       SLOTS limit drops a loaded window. One drop meets a quarter release
+       of link 0 in the next cycle, and the two windows that a resync on
+       tick 12 closes are dropped in consecutive pushes. Later loaded
+       windows reuse the dropped quarters. The run reaches inside the
+       design, which the sign-off's benches may not, so it is one of the
+       project's own checks, and ``make queue-fix-injection-selftest``
+       shows it failing when the dropped quarter is never reopened.
 
-Their figures are not recorded here yet.
+The figures of these runs were the same at 84.0 MHz with 60 slots and at
+87.5 MHz with 63 slots, except at 13 ticks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pattern
+     - Frames dropped
+     - Most descriptors queued
+   * - Level of 50 ticks
+     - 1
+     - 4
+   * - 12 ticks, two bursts of eight
+     - 5
+     - 4
+   * - 13 ticks
+     - 3 (84.0 MHz), 4 (87.5 MHz)
+     - 4
+   * - 14 ticks
+     - 3
+     - 4
+   * - 15 ticks
+     - 2
+     - 4
+   * - 16 and 17 ticks
+     - 1
+     - 4
+   * - 18 to 22 ticks
+     - 0
+     - 4
+   * - 23 and 24 ticks
+     - 0
+     - 3
+   * - 44-tick pattern
+     - 0
+     - 3
+   * - ``exp_rst_n`` bursts
+     - 1 (a blank window)
+     - 4
+   * - Injected loaded drops
+     - 3 loaded windows, a dropped quarter waiting one cycle on a release
+     - 1
+
+Every dropped frame of the port patterns was that of a blank window. The
+44-tick pattern queued three, one fewer than the four that a timing of the
+review found for the same pattern with one more frame waiting ahead of the
+first time sync.
 
 
 Hit pipeline and ring buffer
