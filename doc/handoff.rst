@@ -2,31 +2,29 @@ Hand-off views
 ==============
 
 The hit concentrator core goes to the chip integrator as one hard block,
-``hit_concentrator``, with a set of views for each revision. The base views
-come from the routed base at 84.0 MHz (``build/flow``), and the stepping B
-views from the stepping B database at 87.5 MHz (``build/stepping_b``). Each
-set is read back by the tool that an integrator uses for it, so a view that
-is missing or unreadable stops the build.
+``hit_concentrator``, with a set of views for each revision. In release 1.1
+the base views come from the routed base after the functional ECO at 84.0
+MHz (``build/queue_fix/eco``), and the stepping B views from the stepping B
+database at 87.5 MHz built on it (``build/queue_fix/stepping_b``). Each set
+is read back by the tool that an integrator uses for it, so a view that is
+missing or unreadable stops the build.
 
 Building the views
 ------------------
 
-You build both sets with::
+You build both sets of release 1.1 with::
 
     make handoff
 
-or one of them with ``make handoff-base`` or ``make handoff-stepping-b``.
-These run the flow, or the stepping B rounds, first where their databases are
-out of date. If you already have a routed base in ``build/flow``
-(``final.odb``, ``final.gds`` and the SRAM views in ``views/``), you keep
-make from rerunning the flow with::
-
-    make -o final handoff-base
-
-The views land in ``build/handoff/base`` and ``build/handoff/stepping_b``,
-with the logs of every step in ``logs/`` beside them. A step is redone only
-when its database, scripts or constraints change. The read-back runs every
-time, and each step prints its result lines as it goes. The base set takes
+or one of them with ``make handoff-queue-fix`` or
+``make handoff-queue-fix-stepping-b``. These run the flow, the functional
+ECO and the stepping B round first where their databases are out of date.
+The views land in ``build/handoff/queue_fix`` and
+``build/handoff/queue_fix_stepping_b``, with the logs of every step in
+``logs/`` beside them. ``make handoff-release-1.0`` builds release 1.0's sets
+in ``build/handoff/base`` and ``build/handoff/stepping_b``. A step is redone
+only when its database, scripts or constraints change. The read-back runs
+every time, and each step prints its result lines as it goes. A set takes
 about 3 minutes on 4 threads, of which the read-back takes about 2.
 
 Views
@@ -132,11 +130,12 @@ It holds:
 
 The port delays count from each clock's edge at its port. The block's own
 sign-off counts them from the mean clock arrival at its registers, which is
-later by the clock insertion delay. In the base that is 3.24 ns on
+later by the clock insertion delay. In the release 1.0 base, whose clock tree
+release 1.1 keeps, that is 3.24 ns on
 ``core_clk`` at ss and 1.18 ns at ff (``exp_clk`` 1.89 and 0.75 ns,
 ``fabric_clk`` 0.98 and 0.37 ns). If you time the block flat from its
 netlist, parasitics and this SDC, every input has that much less hold margin
-and every output that much less setup margin than in the sign-off. In the
+and every output that much less setup margin than in the sign-off. In that
 base, ``out_end`` then misses setup at ss by 0.164 ns, and inputs miss hold
 at ff by up to 1.02 ns (``scan_in[3]``) and 0.68 ns (``hit0_data``). The
 timing models carry the insertion delay in their arcs, so you time the block

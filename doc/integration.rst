@@ -346,16 +346,17 @@ no chain crosses a clock. The chains are stitched by location after global
 placement. Each runs down one strip of the die and back, so both of its
 ends lie by the scan pins on the north edge. The SRAMs are outside the
 chains, and the block holds no memory self-test. The chain lengths below
-are those of the whole sign-off of the base, whose scan flush shifted a
-pattern through every chain of the routed netlist. Release 1.1 adds 72
-``core_clk`` flops and stitches them all into one of chains 0 to 5 (hit
-concentrator plan, section Release 1.1 layouts).
+are those of release 1.1, whose scan flush shifted a pattern through every
+chain of both routed netlists (``make queue-fix-scan-flush``). Release 1.1
+adds 72 ``core_clk`` flops and stitches them all into chain 2 at the merge,
+which has 2,751 flops in release 1.0 (hit concentrator plan, section Release
+1.1 layouts).
 
 =======  ==============  ====================  ==============================
 Chain    Clock           Flops                 Ports
 =======  ==============  ====================  ==============================
-0 to 5   ``core_clk``    2,751 or 2,752 each   ``scan_in[5:0]``,
-                                               ``scan_out[5:0]``
+0 to 5   ``core_clk``    2,751 or 2,752 each,  ``scan_in[5:0]``,
+                         chain 2 2,823         ``scan_out[5:0]``
 6        ``exp_clk``     2,479                 ``scan_in[6]``, ``scan_out[6]``
 7        ``fabric_clk``  89                    ``scan_in[7]``, ``scan_out[7]``
 =======  ==============  ====================  ==============================
