@@ -366,11 +366,15 @@ signoff: final
 	$(MAKE) --no-print-directory queue-fix-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-touch || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory -j 2 queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	@test ! -f $(QUEUE_FIX)/signoff.failed
 
-# The two whole sign-offs of release 1.1 side by side, each on 7 threads
-SIGNOFF_THREADS := 7
+# The two whole sign-offs of release 1.1, one after the other by default.
+# Side by side (SIGNOFF_JOBS=2, 7 threads each) they took 44 of this
+# machine's 47 GB at their peak, and a third run beside them ran it out of
+# memory.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_THREADS ?= 7
 
 .PHONY: queue-fix-signoff-base queue-fix-signoff-stepping-b
 queue-fix-signoff-base:
