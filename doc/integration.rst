@@ -12,10 +12,10 @@ controls to the north. The behaviour at the ports and registers is given in
 the hit concentrator interface specification, and the design behind it in
 the hit concentrator plan.
 
-The figures in these notes come from the release sign-off of each
-revision, made by ``make signoff`` on the release layouts, which the run
-records in ``runs/`` describe (records Closing the slew, clock-slew and
-congestion classes of the base, and Stepping B at release).
+The figures in these notes come from the whole sign-off of each release 1.1
+revision, made on the layouts that ``make signoff`` builds, which the run
+records in ``runs/`` describe (records Release 1.1 functional ECO and
+Release 1.1 sign-off). Release 1.0's own figures stand in its records.
 
 Figures that rest on the SRAM's typical-only view are estimates. This holds
 for the power and IR drop figures, and for every timing arc through an SRAM,
@@ -26,28 +26,52 @@ delays derated by 10%.
 Revisions and hand-off views
 ----------------------------
 
-Two revisions are delivered. They share the function, the floorplan, the
-SRAM placement, the pins, the power grid and the clock tree, so one chip
-floorplan serves both. Stepping B is the routed base after timing ECO rounds
-of cell resizing and buffer insertion, which may touch at most 3% of the
-base instances, and its frozen check compares pins, outline, placement and
+Two revisions are delivered in release 1.1. They share the function, the
+floorplan, the SRAM placement, the pins, the power grid and the clock tree,
+so one chip floorplan serves both. The base is the routed release 1.0 base
+after the functional ECO of the frame queue fix, which touched 828 of its
+88,421 instances (0.936%). Stepping B is that base after a timing ECO round
+of cell resizing and buffer insertion, which may touch at most 3% of its
+instances, and its frozen check compares logic, pins, outline, placement and
 clock tree with the base.
 
-==========================  ======================  ========================
-Item                        Base                    Stepping B
-==========================  ======================  ========================
-Core clock                  84.0 MHz (11.904 ns)    87.5 MHz (11.428 ns)
-Output line rate            3.36 Gb/s               3.50 Gb/s
-SLOTS register              60, the reset value     63, written by software
-                                                    after each ``core_rst_n``
-Built by                    ``make final``          ``make stepping-b``
-Layout                      ``build/flow/final.*``  ``build/stepping_b/final.*``
-Hand-off views              ``build/handoff/base``  ``build/handoff/stepping_b``
-Instances touched           none                    15 of 88,421
-Setup slack at ss           +0.916 ns               +0.440 ns
-Hold slack at ff            +0.105 ns               +0.108 ns
-Release sign-off verdict    SIGNOFF PASS            SIGNOFF PASS
-==========================  ======================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Base
+     - Stepping B
+   * - Core clock
+     - 84.0 MHz (11.904 ns)
+     - 87.5 MHz (11.428 ns)
+   * - Output line rate
+     - 3.36 Gb/s
+     - 3.50 Gb/s
+   * - SLOTS register
+     - 60, the reset value
+     - 63, written by software after each ``core_rst_n``
+   * - Built by
+     - ``make queue-fix-final``
+     - ``make queue-fix-stepping-b``
+   * - Layout
+     - ``build/queue_fix/eco/final.*``
+     - ``build/queue_fix/stepping_b/final.*``
+   * - Hand-off views
+     - ``build/handoff/queue_fix``
+     - ``build/handoff/queue_fix_stepping_b``
+   * - Instances touched
+     - 828 of release 1.0's 88,421
+     - 2 of the base's 89,219
+   * - Setup slack at ss
+     - +0.539 ns (from the run in progress)
+     - +0.238 ns
+   * - Hold slack at ff
+     - +0.101 ns (from the run in progress)
+     - +0.101 ns
+   * - Sign-off verdict
+     - no verdict yet (run in progress, 17 checks passed)
+     - SIGNOFF PASS
 
 The base ships first, because the trigger board's receiver is qualified at
 3.36 Gb/s only. Use stepping B once the receiver has been requalified at
@@ -321,7 +345,7 @@ met4 and met5   ring        1.6 um     one per   2.0 um from the SRAM inside
 Power and IR drop
 -----------------
 
-The release sign-off of each revision measured power and static IR drop at
+The sign-off of each release 1.1 revision measured power and static IR drop at
 the typical corner with the activity of the testbench's workload run, in
 which every link is loaded beyond the slot count. Each SRAM is taken at
 5 mW with both ports active in addition to its Liberty power, so these
@@ -332,9 +356,9 @@ chip's grid up to those pins adds to it.
 ==============================  ================  ================
 Figure (estimate)               Base              Stepping B
 ==============================  ================  ================
-Power at the workload           158.8 mW          162.3 mW
-Of which the eight SRAMs        52.0 mW           52.1 mW
-Static IR drop, worst rail      0.38% (6.78 mV)   0.38% (6.89 mV)
+Power at the workload           not read yet      162.8 mW
+Of which the eight SRAMs        not read yet      52.1 mW
+Static IR drop, worst rail      not read yet      0.38% (6.91 mV)
 ==============================  ================  ================
 
 
@@ -370,7 +394,9 @@ In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
 Open items
 ----------
 
-Both revisions are signed off (SIGNOFF PASS). The items below stand in
+Stepping B of release 1.1 is signed off (SIGNOFF PASS). The base of release
+1.1 is not yet, since its whole run had not ended (see the README). The
+items below stand in
 ``signoff/pending`` or in the README.
 
 * Global routing ends 41 tracks over the router's adjusted capacity, a few

@@ -149,3 +149,23 @@ with no violation in every routed run.
      - 41
      - 0
      - as above
+   * - ``queue_fix_eco.rst`` (release 1.1 functional ECO, script's own
+       extraction without OCV)
+     - e7a57e0
+     - ECO edits, repair rounds, slew and antenna repair, GDS
+     - +0.432
+     - 0
+     - +0.099
+     - routing kept, changed nets only
+     - 0
+     - 828 of 88,421 instances touched
+   * - ``queue_fix_release.rst`` (release 1.1 base and stepping B, whole
+       sign-off)
+     - e7a57e0
+     - whole sign-off: stepping B PASS, base 17 checks passed and unfinished
+     - +0.539, +0.238
+     - 0
+     - +0.101, +0.101
+     - 41 (release 1.0 base)
+     - 0
+     - 1,070,026 um2 (stepping B), 2 instances touched

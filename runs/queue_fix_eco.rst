@@ -9,7 +9,7 @@ frames waiting, numbers the frames by close, and adds a dropped window's
 stored hits to the budget report, the framer takes each frame's number from
 the queue, and each ring buffer reopens a dropped window's quarter through a
 pending mask. ``make queue-fix-eco`` applies the patch to a copy of the
-sources, synthesizes it (71,347 cells, the netlist that the sign-off's
+sources, synthesizes it (71,604 cells, the netlist that the sign-off's
 equivalence check holds the layout to) and runs ``eco/queue_fix.tcl`` on
 ``build/flow/final.odb``. The figures below are those of the layout that the
 release 1.1 sign-off judged (commit abce60d and later, whose ECO inputs are
