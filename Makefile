@@ -181,7 +181,8 @@ handoff_read_back = mkdir -p $(1)/logs && \
 	$(call handoff_read_step,gds,$(1),$(call handoff_read_gds_run,$(1)/$(TOP).gds)) && \
 	$(call handoff_read_step,abstract,$(1),$(call handoff_read_layout_run,$(1),$(TOP).pg.v,$(TOP).lef)) && \
 	$(call handoff_read_step,netlist,$(1),$(call handoff_read_layout_run,$(1),$(TOP).v)) && \
-	$(call handoff_read_step,timing,$(1),$(call handoff_read_timing_run,$(1))) \
+	$(call handoff_read_step,timing,$(1),$(call handoff_read_timing_run,$(1))) && \
+	$(call handoff_read_step,corners,$(1),python3 scripts/handoff_corner_order.py $(1) $(TOP) $(HANDOFF_CORNERS)) \
 	$(foreach mode,$(HANDOFF_MODES),&& $(call handoff_read_step,$(mode),$(1),$(call handoff_read_sdc_run,$(1),$(mode))))
 
 # Views of one revision from the database and GDS of its build folder:
@@ -238,12 +239,17 @@ handoff-stepping-b: private STAMPS := $(HANDOFF)/stamps
 handoff-stepping-b: stepping-b
 	$(call handoff_views,stepping_b,$(STEPPING_B),$(STEPPING_B_PERIOD))
 
-# A truncated timing model must fail the read-back
+# A truncated timing model, and a fast model with the slow corner's delays,
+# must each fail the read-back
 handoff-selftest:
 	$(call dft_expect_failure,handoff-selftest,\
-		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/base $(HANDOFF)/selftest ss_100C_1v60 && \
+		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/queue_fix $(HANDOFF)/selftest ss_100C_1v60 && \
 		$(call handoff_read_back,$(HANDOFF)/selftest),\
 		$(HANDOFF)/selftest.log,^handoff_read: FAIL ss_100C_1v60 timing model unreadable)
+	$(call dft_expect_failure,handoff-selftest,\
+		tclsh tests/cases/handoff/slow_in_fast.tcl $(HANDOFF)/queue_fix $(HANDOFF)/selftest_corners ss_100C_1v60 ff_n40C_1v95 && \
+		$(call handoff_read_back,$(HANDOFF)/selftest_corners),\
+		$(HANDOFF)/selftest_corners.log,^handoff_read: FAIL corner order)
 
 # Instances that stepping B touched since the base, at most 3%
 touch:

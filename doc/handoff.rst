@@ -53,7 +53,9 @@ Views
    * - ``hit_concentrator__CORNER.lib``
      - timing model of the functional mode at ss_100C_1v60, tt_025C_1v80 and
        ff_n40C_1v95
-     - OpenSTA's read_liberty: one cell, pins match the ports
+     - OpenSTA's read_liberty: one cell, pins match the ports; a script
+       over the three files: every clock-to-output delay table is ordered
+       slow > typical > fast
    * - ``CORNER.spef``
      - parasitics of the routed layout at each corner
      - OpenSTA's read_spef on the netlist: every net with a load annotated
@@ -85,6 +87,15 @@ cut resistances of the kit's nominal technology LEF. The session reads the
 functional constraints on the built clock tree, with their 5% derates on
 cells and nets and 10% on the SRAMs. The SRAM has a typical view only, so the
 same view serves every corner and its arcs are estimates.
+
+A model written with several corners loaded takes the slow corner's
+clock-to-output delays into the fast view, which hides hold misses where the
+block is used. The read-back therefore compares the smallest entry of each
+clock-to-output delay table across the three models and fails unless slow >
+typical > fast holds for every one (308 tables on 77 outputs in both 1.1
+revisions, the fast entry at most 0.36 of the slow one). ``make
+handoff-selftest`` writes a fast model from the slow one and sees this check
+fail, as it sees a truncated model fail the Liberty read.
 
 The models hold setup and hold checks at the inputs, clock-to-output arcs at
 the outputs, and the clock tree delay, minimum period and pulse width of each
