@@ -64,13 +64,13 @@ clock tree with the base.
      - 828 of release 1.0's 88,421
      - 2 of the base's 89,219
    * - Setup slack at ss
-     - +0.539 ns (from the run in progress)
+     - +0.539 ns
      - +0.238 ns
    * - Hold slack at ff
-     - +0.101 ns (from the run in progress)
+     - +0.101 ns
      - +0.101 ns
    * - Sign-off verdict
-     - no verdict yet (run in progress, 17 checks passed)
+     - SIGNOFF PASS
      - SIGNOFF PASS
 
 The base ships first, because the trigger board's receiver is qualified at
@@ -356,9 +356,9 @@ chip's grid up to those pins adds to it.
 ==============================  ================  ================
 Figure (estimate)               Base              Stepping B
 ==============================  ================  ================
-Power at the workload           not read yet      162.8 mW
-Of which the eight SRAMs        not read yet      52.1 mW
-Static IR drop, worst rail      not read yet      0.38% (6.91 mV)
+Power at the workload           159.3 mW          162.8 mW
+Of which the eight SRAMs        52.0 mW           52.1 mW
+Static IR drop, worst rail      0.38% (6.80 mV)   0.38% (6.91 mV)
 ==============================  ================  ================
 
 
@@ -394,10 +394,8 @@ In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
 Open items
 ----------
 
-Stepping B of release 1.1 is signed off (SIGNOFF PASS). The base of release
-1.1 is not yet, since its whole run had not ended (see the README). The
-items below stand in
-``signoff/pending`` or in the README.
+Both revisions of release 1.1 are signed off (SIGNOFF PASS). The items
+below stand in ``signoff/pending`` or in the README.
 
 * Global routing ends 41 tracks over the router's adjusted capacity, a few
   tracks at a time near the SRAM corners. Every such gcell edge still has

@@ -162,10 +162,10 @@ with no violation in every routed run.
    * - ``queue_fix_release.rst`` (release 1.1 base and stepping B, whole
        sign-off)
      - e7a57e0
-     - whole sign-off: stepping B PASS, base 17 checks passed and unfinished
+     - whole sign-off: base PASS (31 checks), stepping B PASS (31 checks)
      - +0.539, +0.238
      - 0
      - +0.101, +0.101
      - 41 (release 1.0 base)
      - 0
-     - 1,070,026 um2 (stepping B), 2 instances touched
+     - 1,070,021 and 1,070,026 um2; 828 and 2 instances touched

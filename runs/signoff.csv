@@ -15,6 +15,22 @@ hit_concentrator,setup_slack_ns,0.915887
 hit_concentrator,synth_cells,71824
 hit_concentrator,timed_endpoints,95260
 hit_concentrator,wire_length_um,6.12883e+06
+hit_concentrator_queue_fix,bench_frame_hits,60
+hit_concentrator_queue_fix,bench_load_end_ns,19906
+hit_concentrator_queue_fix,bench_load_start_ns,4787
+hit_concentrator_queue_fix,cell_area_um2,1.07002e+06
+hit_concentrator_queue_fix,core_area_um2,5.01886e+06
+hit_concentrator_queue_fix,die_area_um2,5.11645e+06
+hit_concentrator_queue_fix,excepted_endpoints,1614
+hit_concentrator_queue_fix,exceptions,15
+hit_concentrator_queue_fix,hold_slack_ns,0.101292
+hit_concentrator_queue_fix,max_delays_ns,10
+hit_concentrator_queue_fix,period_ns,11.904
+hit_concentrator_queue_fix,power_mw,159.298
+hit_concentrator_queue_fix,setup_slack_ns,0.538974
+hit_concentrator_queue_fix,synth_cells,71604
+hit_concentrator_queue_fix,timed_endpoints,95652
+hit_concentrator_queue_fix,wire_length_um,6.26596e+06
 hit_concentrator_stepping_b,bench_frame_hits,63
 hit_concentrator_stepping_b,bench_load_end_ns,19906
 hit_concentrator_stepping_b,bench_load_start_ns,4787
