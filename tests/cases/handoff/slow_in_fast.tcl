@@ -3,16 +3,8 @@
 # order read-back must fail on it.
 
 lassign $argv source target slow fast
-if {![file isdirectory $source]} {
-    error "slow_in_fast: no views in $source, run make handoff first"
-}
-file delete -force $target
-file mkdir $target
-
-# Link every view of the source
-foreach path [glob -directory $source -types f *] {
-    file link -symbolic [file join $target [file tail $path]] [file normalize $path]
-}
+source [file join [file dirname [info script]] link_views.tcl]
+link_views slow_in_fast $source $target
 
 # Write the fast model from the slow one, under the fast library's name
 set models [glob -nocomplain -directory $source *__$slow.lib]

@@ -1,16 +1,8 @@
 # Timing model cut off halfway
 
 lassign $argv source target corner
-if {![file isdirectory $source]} {
-    error "truncated_liberty: no views in $source, run make handoff-base first"
-}
-file delete -force $target
-file mkdir $target
-
-# Link every view of the source
-foreach path [glob -directory $source -types f *] {
-    file link -symbolic [file join $target [file tail $path]] [file normalize $path]
-}
+source [file join [file dirname [info script]] link_views.tcl]
+link_views truncated_liberty $source $target
 
 # Replace the corner's timing model by its first half
 set pattern *__$corner.lib
