@@ -371,14 +371,15 @@ signoff: final
 	$(MAKE) --no-print-directory queue-fix-final || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	$(MAKE) --no-print-directory queue-fix-touch || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory -k queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	@test ! -f $(QUEUE_FIX)/signoff.failed
 
-# The two whole sign-offs of release 1.1, one after the other by default.
-# Side by side (SIGNOFF_JOBS=2, 7 threads each) they took 44 of this
-# machine's 47 GB at their peak, and a third run beside them ran it out of
-# memory.
+# The two whole sign-offs of release 1.1, one after the other by default,
+# and the second runs even when the first fails (-k). Two whole sign-offs
+# side by side (7 threads each) took 44 of this machine's 47 GB at their
+# peak once and ran it out of memory another time (46.7 GB), so keep
+# SIGNOFF_JOBS at 1 here.
 SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= 7
 
