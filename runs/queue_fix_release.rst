@@ -15,9 +15,28 @@ unfinished by the end of a working session.
 at commit c0c72e3 with the layout inputs of commit e7a57e0 (every stage up
 to date by content), ran the touch counts, the project's own checks and both
 whole sign-offs in turn: the base's gave SIGNOFF PASS with 31 checks passed,
-and stepping B's had not ended at the time of writing (its earlier run gave SIGNOFF PASS with 31 checks). Their figures are in ``runs/signoff.csv``,
-and excerpts of their reports in ``runs/excerpts/signoff_queue_fix.txt`` and
+and stepping B's gave SIGNOFF PASS with 31 checks passed, its figures
+equal to those of its earlier run. ``make signoff`` ended without a
+failure. Their figures are in ``runs/signoff.csv``, and excerpts of their reports in ``runs/excerpts/signoff_queue_fix.txt`` and
 ``runs/excerpts/signoff_stepping_b_queue_fix.txt``.
+
+Clean rebuild
+-------------
+
+A fresh clone of commit e113fae with an empty build folder rebuilt every
+stage of ``make signoff`` up to the sign-offs in about 6 minutes (the
+release 1.0 base in 2 min 40 s, the functional ECO and its repair 2 min,
+stepping B 1 min 12 s, then the touch counts and the own checks, all
+passing). Its databases are byte-for-byte those of the run above: the
+release 1.0 base, the ECO'd base and stepping B each have the same DEF and
+(for the base) ODB, and the same GDS records once the creation dates in
+the library and structure headers are set aside; the synthesized patched
+netlist is identical as well (SHA-256 of each file; for the GDS, of its
+records with the BGNLIB and BGNSTR dates zeroed). Its base sign-off, started beside stepping B's
+run of the make signoff above, was killed when the two ran the machine out
+of memory (46.7 GB) after 8 checks had passed, and ``make signoff`` then
+stopped without starting its stepping B run (its sub-make now carries on
+past a failed sign-off).
 
 Own checks
 ----------
@@ -118,6 +137,35 @@ base's run (``make worst-paths``, from its timing tables):
        0.9157  setup      u_window_budget.job[23]$_DFF_P_/Q -> u_window_budget.bin_4[23]$_DFF_P_/D
        0.9159  setup      u_window_budget.lower_half_6[0]$_DFF_P_/Q -> u_window_budget.cut_bin_7[4]$_DFF_P_/D
        0.9237  setup      u_window_budget.job[23]$_DFF_P_/Q -> u_window_budget.bin_4[144]$_DFF_P_/D
+   50630 endpoints, min slacks, worst 10:
+   slack (ns)  check      startpoint -> endpoint
+       0.1013  hold       u_window_budget.job[36]$_DFF_P_/Q -> g_link[6].u_ring_buffer.stored_count[12]$_SDFFE_PP0P_/SCD
+       0.1065  hold       scan_in[0] -> g_link[0].u_ring_buffer.write_word[5]$_DFFE_PP_/SCD
+       0.1085  hold       hit6_data[15] -> g_link[6].u_capture.pin_data_q[15]$_DFF_P_/D
+       0.1097  hold       u_register_file.u_event_counters.g_link[4].g_counter[9].value_q[5]$_DFFE_PP0P_/Q -> u_register_file.u_event_counters.g_link[4].g_counter[9].value_q[9]$_DFFE_PP0P_/SCD
+       0.1124  hold       g_link[5].u_hit_pipeline.hit_counter[1]$_DFF_P_/Q -> g_link[5].u_ring_buffer.count_index[1]$_DFF_P_/D
+       0.1130  hold       u_register_file.g_link[2].g_t0_word[11].t0_q[19]$_DFFE_PP0P_/Q -> g_link[3].u_ring_buffer.write_word[6]$_DFFE_PP_/SCD
+       0.1137  hold       g_link[5].u_hit_pipeline.hit_counter[0]$_DFF_P_/Q -> g_link[5].u_ring_buffer.count_index[0]$_DFF_P_/D
+       0.1152  hold       g_link[7].u_hit_pipeline.lookup_parity_error$_DFF_P_/Q -> g_link[6].u_ring_buffer.seen[89]$_SDFFE_PP0P_/SCD
+       0.1157  hold       g_link[5].u_hit_pipeline.hit_counter[0]$_DFF_P_/Q -> g_link[5].u_hit_pipeline.hit_counter[3]$_DFF_P_/SCD
+       0.1162  hold       g_link[7].u_hit_pipeline.hit_time[14]$_DFF_P_/Q -> g_link[6].u_ring_buffer.write_word[3]$_DFFE_PP_/SCD
+
+Stepping B's, from its run:
+
+.. code-block:: text
+
+   51040 endpoints, max slacks, worst 10:
+   slack (ns)  check      startpoint -> endpoint
+       0.2381  setup      u_merge.frame[50]$_DFFE_PP_/Q -> u_merge.budget_drop_count[48]$_DFFE_PP_/D
+       0.2846  setup      u_merge.frame[57]$_DFFE_PP_/Q -> u_merge.budget_drop_count[55]$_DFFE_PP_/D
+       0.3343  setup      u_merge.frame[22]$_DFFE_PP_/Q -> u_merge.budget_drop_count[20]$_DFFE_PP_/D
+       0.3932  setup      g_link[3].u_hit_pipeline.hit_quarter[1]$_DFF_P_/Q -> g_link[3].u_ring_buffer.count_index[2]$_DFF_P_/D
+       0.4009  setup      u_window_budget.class_1[5]$_DFFE_PP_/Q -> u_window_budget.half_2[25]$_DFF_P_/D
+       0.4018  setup      g_link[3].u_hit_pipeline.hit_quarter[1]$_DFF_P_/Q -> g_link[3].u_ring_buffer.count_index[1]$_DFF_P_/D
+       0.4120  setup      u_window_budget.job[22]$_DFF_P_/Q -> u_window_budget.bin_4[33]$_DFF_P_/D
+       0.4397  setup      u_window_budget.job[23]$_DFF_P_/Q -> u_window_budget.bin_4[23]$_DFF_P_/D
+       0.4399  setup      u_window_budget.lower_half_6[0]$_DFF_P_/Q -> u_window_budget.cut_bin_7[4]$_DFF_P_/D
+       0.4477  setup      u_window_budget.job[23]$_DFF_P_/Q -> u_window_budget.bin_4[144]$_DFF_P_/D
    50630 endpoints, min slacks, worst 10:
    slack (ns)  check      startpoint -> endpoint
        0.1013  hold       u_window_budget.job[36]$_DFF_P_/Q -> g_link[6].u_ring_buffer.stored_count[12]$_SDFFE_PP0P_/SCD
