@@ -162,7 +162,8 @@ with no violation in every routed run.
    * - ``queue_fix_release.rst`` (release 1.1 base and stepping B, whole
        sign-off)
      - e7a57e0
-     - whole sign-off: base PASS (31 checks), stepping B PASS (31 checks)
+     - whole sign-off: base PASS (31 checks), stepping B PASS (31 checks);
+       release bars PASS (32 checks each)
      - +0.539, +0.238
      - 0
      - +0.101, +0.101

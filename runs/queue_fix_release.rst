@@ -179,4 +179,8 @@ Stepping B's, from its run:
        0.1157  hold       g_link[5].u_hit_pipeline.hit_counter[0]$_DFF_P_/Q -> g_link[5].u_hit_pipeline.hit_counter[3]$_DFF_P_/SCD
        0.1162  hold       g_link[7].u_hit_pipeline.hit_time[14]$_DFF_P_/Q -> g_link[6].u_ring_buffer.write_word[3]$_DFFE_PP_/SCD
 
-``signoff run --release`` of stepping B 1.1 gave SIGNOFF PASS with 32 checks passed, its recorded figures matched (``runs/excerpts/release_stepping_b_queue_fix.txt``). The release bars had not been run for the base at the time of writing; its recorded figures now exist.
+``signoff run --release`` gave SIGNOFF PASS with 32 checks passed for each
+1.1 revision, its recorded figures matched: the base's after the make
+signoff above, with its own output folder
+(``runs/excerpts/release_queue_fix.txt``), and stepping B's after its
+earlier whole run (``runs/excerpts/release_stepping_b_queue_fix.txt``).
