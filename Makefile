@@ -42,7 +42,7 @@ endef
 
 QUEUE_FIX := build/queue_fix
 
-.PHONY: signoff-release-1.0 handoff-release-1.0 handoff-queue-fix handoff-queue-fix-stepping-b queue-fix-picture queue-fix-map worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
+.PHONY: compare-builds compare-builds-selftest signoff-release-1.0 handoff-release-1.0 handoff-queue-fix handoff-queue-fix-stepping-b queue-fix-picture queue-fix-map worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -431,6 +431,23 @@ define dft_expect_failure
 		echo "$(1): FAIL in $$(( $$(date +%s) - start )) s, the spoiled input was not caught, log in $(3)"; exit 1; \
 	fi
 endef
+
+# The release databases of this build against another build folder, such as
+# a clean checkout's (OTHER=/path/to/its/build); the GDS is compared with its
+# header dates aside. The self-test spoils a netlist and a GDS and must fail.
+COMPARED_FILES := flow/final.def flow/final.odb flow/final.gds queue_fix/synth/hit_concentrator.v \
+	queue_fix/eco/final.def queue_fix/eco/final.odb queue_fix/eco/final.gds \
+	queue_fix/stepping_b/final.def queue_fix/stepping_b/final.odb queue_fix/stepping_b/final.gds
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER=/path/to/the/other/build"; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER) $(COMPARED_FILES)
+
+compare-builds-selftest:
+	$(call dft_expect_failure,compare-builds-selftest,\
+		python3 tests/cases/compare/spoiled_copy.py build build/compare_selftest \
+			queue_fix/synth/hit_concentrator.v flow/final.gds $(filter-out queue_fix/synth/hit_concentrator.v flow/final.gds,$(COMPARED_FILES)) && \
+		python3 scripts/compare_builds.py build build/compare_selftest $(COMPARED_FILES),\
+		build/compare_selftest.log,^compare_builds: FAIL 2 of 10 files)
 
 # Shift through every scan chain of the routed netlist
 scan-flush:

@@ -32,7 +32,9 @@ release 1.0 base, the ECO'd base and stepping B each have the same DEF and
 (for the base) ODB, and the same GDS records once the creation dates in
 the library and structure headers are set aside; the synthesized patched
 netlist is identical as well (SHA-256 of each file; for the GDS, of its
-records with the BGNLIB and BGNSTR dates zeroed). Its base sign-off, started beside stepping B's
+records with the BGNLIB and BGNSTR dates zeroed). A second fresh clone, of
+commit a2d94a7, gave the same again, ODB files of the ECO and stepping B
+included (``make compare-builds``: 10 files the same). Its base sign-off, started beside stepping B's
 run of the make signoff above, was killed when the two ran the machine out
 of memory (46.7 GB) after 8 checks had passed, and ``make signoff`` then
 stopped without starting its stepping B run (its sub-make now carries on
