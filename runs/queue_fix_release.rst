@@ -33,8 +33,14 @@ release 1.0 base, the ECO'd base and stepping B each have the same DEF and
 the library and structure headers are set aside; the synthesized patched
 netlist is identical as well (SHA-256 of each file; for the GDS, of its
 records with the BGNLIB and BGNSTR dates zeroed). A second fresh clone, of
-commit a2d94a7, gave the same again, ODB files of the ECO and stepping B
-included (``make compare-builds``: 10 files the same). Its base sign-off, started beside stepping B's
+commit a2d94a7, with an empty build folder and an empty HOME, ran one
+``make signoff`` from start to end: every stage, the touch counts, the own
+checks and both whole sign-offs one after the other, exit 0 after 8,601 s
+(2 h 23 min). The base and stepping B each gave SIGNOFF PASS with 32 checks
+passed; run without ``--record``, their record check compared the figures
+with ``runs/signoff.csv`` and they matched (``runs/excerpts/clean_signoff.txt``).
+Its databases, ODB files of the ECO and stepping B included, are those of
+the build above (``make compare-builds``: 10 files the same). Its base sign-off, started beside stepping B's
 run of the make signoff above, was killed when the two ran the machine out
 of memory (46.7 GB) after 8 checks had passed, and ``make signoff`` then
 stopped without starting its stepping B run (its sub-make now carries on
