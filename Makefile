@@ -379,7 +379,7 @@ signoff: final
 # and the second runs even when the first fails (-k). Two whole sign-offs
 # side by side (7 threads each) took 44 of this machine's 47 GB at their
 # peak once and ran it out of memory another time (46.7 GB), so keep
-# SIGNOFF_JOBS at 1 here.
+# SIGNOFF_JOBS at 1 here. One run alone peaked at 29.6 GB.
 SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= 7
 
