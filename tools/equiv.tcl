@@ -58,6 +58,7 @@ proc check {folder} {
         @CELL_LIB@ $::env(CELL_LIB) \
         @SRAM_LIB@ [file normalize $::env(SRAM_LIB)] \
         @THREADS@ $threads \
+        @CLOCK_GATES@ $::env(CLOCK_GATES) \
         @BUDGET_S@ $::env(BUDGET_S)] [read_file $root/tools/equiv.yaml]]
     set channel [open $folder/job.yaml w]
     puts -nonewline $channel $job

@@ -33,9 +33,27 @@ set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 H
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Clock gates on enable registers, where the make include names the gate.
+# gatesyn gates no register whose clear is untimed: the 10 ns limit on the
+# reset ports and the test controls without an input delay (they feed the
+# reset synchronizers' bypass) make every reset register's clear untimed.
+# Here the reset release is timed on its clock, as its input delay gives,
+# and the test controls are timed on the core clock; case analysis still
+# holds them at 0. The layout and sign-off keep the constraints as written.
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+    unset_path_exceptions -from [get_ports {core_rst_n exp_rst_n fabric_rst_n}]
+    unset_path_exceptions -hold -from [get_ports {core_rst_n exp_rst_n fabric_rst_n}]
+    set_input_delay -clock core_clk 0.0 [get_ports {scan_mode scan_enable}]
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+        -max_bits $::env(CLOCK_GATE_MAX_BITS)
+}
+
 # Build and write
 synthesize
 write_netlist $::env(NETLIST)
+if {[info exists ::env(HINTS_DIR)] && $::env(HINTS_DIR) ne ""} {
+    write_hints $::env(HINTS_DIR)
+}
 report_cell_usage > $::env(NETLIST_STAT)
 report_design_area
 report_wns

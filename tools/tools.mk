@@ -17,12 +17,14 @@ export LAYER_PARASITICS_FILE := $(CURDIR)/tools/parasitics.tcl
 # Synthesis: netlist from RTL_FILES into SYNTH_NETLIST
 synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc CORE_PERIOD=$(SYNTH_CORE_PERIOD) \
 	SRAM_LIB=$(SRAM_LIB) NETLIST=$(SYNTH_NETLIST).tmp NETLIST_STAT=$(SYNTH_STAT) \
+	CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" CLOCK_GATE_MIN_BITS="$(CLOCK_GATE_MIN_BITS)" \
+	CLOCK_GATE_MAX_BITS="$(CLOCK_GATE_MAX_BITS)" HINTS_DIR="$(SYNTH_HINTS)" \
 	$(SYNTH) tools/synth.tcl
 
 # Layout flow: the stock flow's steps, run by the place and route tool on the
 # synthesized netlist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) \
 	OPENROAD_EXE=$(shell command -v $(PNR)) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
