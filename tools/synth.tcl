@@ -45,7 +45,7 @@ if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
     unset_path_exceptions -hold -from [get_ports {core_rst_n exp_rst_n fabric_rst_n}]
     set_input_delay -clock core_clk 0.0 [get_ports {scan_mode scan_enable}]
     set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
-        -max_bits $::env(CLOCK_GATE_MAX_BITS)
+        -max_bits $::env(CLOCK_GATE_MAX_BITS) {*}$::env(CLOCK_GATE_OPTIONS)
 }
 
 # Build and write
