@@ -19,7 +19,17 @@ SYNTH_CORE_PERIOD := 11.428
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) tools/parasitics.tcl
+FLOW_CONFIG ?= flow/config.mk
+FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) tools/parasitics.tcl $(FLOW_EXTRA_FILES)
+
+# Clock gates that synthesis infers on enable registers: none unless a
+# revision names the gate (release 1.2)
+CLOCK_GATE_CELL ?=
+CLOCK_GATE_MIN_BITS ?=
+CLOCK_GATE_MAX_BITS ?=
+CLOCK_GATE_OPTIONS ?=
+SYNTH_HINTS = $(if $(CLOCK_GATE_CELL),$(BUILD)/synth/hints)
+SYNTH_GATES = $(if $(CLOCK_GATE_CELL), clock gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_OPTIONS))
 
 include tools/tools.mk
 
@@ -42,7 +52,7 @@ endef
 
 QUEUE_FIX := build/queue_fix
 
-.PHONY: compare-builds compare-builds-selftest signoff-release-1.0 handoff-release-1.0 handoff-queue-fix handoff-queue-fix-stepping-b queue-fix-picture queue-fix-map worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
+.PHONY: compare-builds compare-builds-selftest signoff-release-1.0 signoff-release-1.1 handoff-release-1.0 handoff-queue-fix handoff-queue-fix-stepping-b queue-fix-picture queue-fix-map worst-paths congestion-map stepping-b stepping-b-timing handoff handoff-base handoff-stepping-b handoff-selftest ci views synth floorplan global-place place cts grt route final ci-flow check-floorplan check-selftest equiv equiv-selftest ir early picture picture-grid clean-flow signoff signoff-timing scan-flush scan-flush-selftest xcheck xcheck-selftest targets targets-selftest touch touch-selftest sync-overflow
 
 # SRAM run-time views, and the technology of the GDS merge
 views:
@@ -56,7 +66,7 @@ synth: views
 		mkdir -p $(dir $(SYNTH_NETLIST)) && \
 		$(synth_run) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
 		mv $(SYNTH_NETLIST).tmp $(SYNTH_NETLIST) && tail -4 $(BUILD)/synth/synth.log,\
-		core period $(SYNTH_CORE_PERIOD))
+		core period $(SYNTH_CORE_PERIOD)$(SYNTH_GATES))
 
 # Floorplan: outline, SRAMs, taps, power grid
 floorplan: synth
@@ -279,9 +289,9 @@ touch-selftest:
 # Checks of the placed design and its settings
 PLACED_DEF ?= $(BUILD)/global_place.def
 check-floorplan:
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def SRAM_LEF=$(SRAM_LEF) FLOW_CONFIG=flow/config.mk \
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def SRAM_LEF=$(SRAM_LEF) FLOW_CONFIG=$(FLOW_CONFIG) $(FIXED_DIE_ENV) \
 		$(pnr_run) scripts/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) SRAM_LEF=$(SRAM_LEF) FLOW_CONFIG=flow/config.mk \
+	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) SRAM_LEF=$(SRAM_LEF) FLOW_CONFIG=$(FLOW_CONFIG) $(FIXED_DIE_ENV) \
 		$(pnr_run) scripts/check_floorplan.tcl
 
 ci-flow: global-place
@@ -357,14 +367,37 @@ signoff-timing: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff_timing
 
-# Whole sign-off of the routed base and of stepping B, with the flow's own
-# checks (SIGNOFF_ARGS=--record writes each run's figures to
-# runs/signoff.csv). Every step runs, and the target fails at the end if any
-# of them failed. A stepping B build that fails leaves no layout behind, so
-# that its touch count and sign-off fail rather than judge an older one.
+# Whole sign-offs with the flow's own checks (SIGNOFF_ARGS=--record writes
+# each run's figures to runs/signoff.csv). Every step runs, and the target
+# fails at the end if any of them failed.
+# Release 1.2: the new layout with clock gates, stepping B on it, the touch
+# count, the project's own checks and both whole sign-offs. The frozen
+# table holds its pins and outline to release 1.1's base, which is built
+# first.
+signoff:
+	@rm -f $(LOW_POWER)/signoff.failed
+	@mkdir -p $(LOW_POWER)
+	$(MAKE) --no-print-directory queue-fix-final || touch $(LOW_POWER)/signoff.failed
+	$(MAKE) --no-print-directory low-power-stepping-b || touch $(LOW_POWER)/signoff.failed
+	$(MAKE) --no-print-directory low-power-touch || touch $(LOW_POWER)/signoff.failed
+	$(MAKE) --no-print-directory -k low-power-checks || touch $(LOW_POWER)/signoff.failed
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) low-power-signoff-base low-power-signoff-stepping-b || touch $(LOW_POWER)/signoff.failed
+	@test ! -f $(LOW_POWER)/signoff.failed
+
+.PHONY: low-power-signoff-base low-power-signoff-stepping-b
+low-power-signoff-base:
+	signoff run signoff/$(TOP)_low_power.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOW_POWER)/signoff_base.log 2>&1; \
+		status=$$?; cat $(LOW_POWER)/signoff_base.log; exit $$status
+
+low-power-signoff-stepping-b:
+	signoff run signoff/$(TOP)_stepping_b_low_power.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOW_POWER)/signoff_stepping_b.log 2>&1; \
+		status=$$?; cat $(LOW_POWER)/signoff_stepping_b.log; exit $$status
+
 # Release 1.1: release 1.0's base, the functional ECO, stepping B on it,
-# the touch counts, the project's own checks and both whole sign-offs
-signoff: final
+# the touch counts, the project's own checks and both whole sign-offs. A
+# stepping B build that fails leaves no layout behind, so that its touch
+# count and sign-off fail rather than judge an older one.
+signoff-release-1.1: final
 	@rm -f $(QUEUE_FIX)/signoff.failed
 	@mkdir -p $(QUEUE_FIX)
 	$(MAKE) --no-print-directory ci-flow || touch $(QUEUE_FIX)/signoff.failed
@@ -375,7 +408,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
 	@test ! -f $(QUEUE_FIX)/signoff.failed
 
-# The two whole sign-offs of release 1.1, one after the other by default,
+# The two whole sign-offs of a release, one after the other by default,
 # and the second runs even when the first fails (-k). Two whole sign-offs
 # side by side (7 threads each) took 44 of this machine's 47 GB at their
 # peak once and ran it out of memory another time (46.7 GB), so keep
@@ -668,3 +701,93 @@ queue-fix-targets:
 	$(call dft_check,queue-fix-targets,\
 		$(call targets_run,$(QUEUE_FIX_ECO)/final.odb),\
 		$(QUEUE_FIX_DFT)/targets/targets.log,^check_targets: PASS)
+
+# Release 1.2, the low-power revision: release 1.1's patched sources,
+# synthesized with clock gates on enable registers, in a new layout with
+# release 1.1's outline, SRAM places, pins and power grid. Its stages are
+# the base flow's, run in a build folder of their own, and its pins are
+# those that release 1.0's pin step placed.
+LOW_POWER := build/low_power
+LOW_POWER_FLOW ?= $(LOW_POWER)/flow
+LOW_POWER_GATES := CLOCK_GATE_CELL=sky130_fd_sc_hd__sdlclkp_2 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=0 \
+	CLOCK_GATE_OPTIONS=-not_behind_gates
+LOW_POWER_PINS := $(RESULTS)/3_2_place_iop.tcl
+LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_FLOW) RTL_FILES="$(QUEUE_FIX_RTL)" \
+	FLOW_CONFIG=flow/low_power/config.mk FLOW_EXTRA_FILES="$(wildcard flow/low_power/*) $(LOW_POWER_PINS)" $(LOW_POWER_GATES) \
+	FIXED_DIE_ENV=FIXED_DIE=2770.32x1846.88
+
+.PHONY: low-power-synth low-power-place low-power-cts low-power-grt low-power-final
+low-power-synth: queue-fix-src global-place
+	$(LOW_POWER_MAKE) synth
+low-power-place: queue-fix-src global-place
+	$(LOW_POWER_MAKE) place
+low-power-cts: queue-fix-src global-place
+	$(LOW_POWER_MAKE) cts
+low-power-grt: queue-fix-src global-place
+	$(LOW_POWER_MAKE) grt
+low-power-final: queue-fix-src global-place
+	$(LOW_POWER_MAKE) final
+
+# Stepping B of release 1.2: the timing round on the routed release 1.2 base
+LOW_POWER_STEPPING_B := $(LOW_POWER)/stepping_b
+LOW_POWER_STEPPING_B_ORFS := $(LOW_POWER_STEPPING_B)/orfs
+LOW_POWER_STEPPING_B_RESULTS := $(LOW_POWER_STEPPING_B_ORFS)/results/sky130hd/$(TOP)/low_power_stepping_b
+
+.PHONY: low-power-stepping-b
+low-power-stepping-b: private STAMPS := $(LOW_POWER)/stamps
+low-power-stepping-b: private SYNTH_NETLIST := $(LOW_POWER_FLOW)/synth/$(TOP).v
+low-power-stepping-b: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+low-power-stepping-b: low-power-final
+	$(call stage,low-power-stepping-b-round1,$(LOW_POWER_FLOW)/final.odb $(ECO_FILES),\
+		mkdir -p $(LOW_POWER_STEPPING_B)/round1 && rm -f $(LOW_POWER_STEPPING_B)/base_cells.txt && \
+		$(call eco_round_run,1,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_STEPPING_B)/round1,,$(LOW_POWER_STEPPING_B)/base_cells.txt) \
+			> $(LOW_POWER_STEPPING_B)/round1/round.log 2>&1 || { tail -20 $(LOW_POWER_STEPPING_B)/round1/round.log; exit 1; }; \
+		grep '^eco:' $(LOW_POWER_STEPPING_B)/round1/round.log)
+	$(call stage,low-power-stepping-b-gds,$(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B)/round1/eco.odb,\
+		mkdir -p $(LOW_POWER_STEPPING_B_RESULTS) $(LOW_POWER_STEPPING_B_ORFS)/logs/sky130hd/$(TOP)/low_power_stepping_b && \
+		cp $(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B_RESULTS)/6_final.def && \
+		$(call orfs_merge,$(LOW_POWER_STEPPING_B_ORFS),low_power_stepping_b) && \
+		cp $(LOW_POWER_STEPPING_B)/round1/eco.odb $(LOW_POWER_STEPPING_B)/final.odb && \
+		cp $(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B)/final.def && \
+		cp $(LOW_POWER_STEPPING_B_RESULTS)/6_final.gds $(LOW_POWER_STEPPING_B)/final.gds)
+
+# The project's own checks on the release 1.2 layouts: equivalence with the
+# patched sources (the inferred gates standing for their enables), scan
+# flush through the gated clocks, the targets and the touch count
+LOW_POWER_DFT := $(LOW_POWER)/dft
+
+.PHONY: low-power-checks low-power-ci-flow low-power-equiv low-power-scan-flush low-power-targets low-power-touch
+low-power-checks: low-power-ci-flow low-power-equiv low-power-scan-flush queue-fix-xcheck low-power-targets
+
+# Constraints, floorplan and scan settings of the placed release 1.2 design
+low-power-ci-flow: queue-fix-src global-place
+	$(LOW_POWER_MAKE) ci-flow
+
+low-power-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
+low-power-equiv: private EQUIV_CLOCK_GATES := as_enables
+low-power-equiv: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+low-power-equiv:
+	$(call equiv_run,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER)/equiv)
+	$(call equiv_run,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_STEPPING_B)/equiv)
+
+low-power-scan-flush:
+	$(call dft_check,low-power-scan-flush base,\
+		$(call scan_netlist_run,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_DFT)/flush) && \
+		$(call scan_flush_run,$(LOW_POWER_DFT)/flush/netlist.v,$(LOW_POWER_DFT)/flush),\
+		$(LOW_POWER_DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
+	$(call dft_check,low-power-scan-flush stepping B,\
+		$(call scan_netlist_run,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_DFT)/flush_b) && \
+		$(call scan_flush_run,$(LOW_POWER_DFT)/flush_b/netlist.v,$(LOW_POWER_DFT)/flush_b),\
+		$(LOW_POWER_DFT)/flush_b/scan_flush.log,^SCAN FLUSH PASS)
+
+low-power-targets: private RESULTS := $(LOW_POWER_FLOW)/orfs/results/sky130hd/$(TOP)/base
+low-power-targets: private BUILD := $(LOW_POWER_FLOW)
+low-power-targets: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+low-power-targets:
+	$(call dft_check,low-power-targets,\
+		$(call targets_run,$(LOW_POWER_FLOW)/final.odb),\
+		$(LOW_POWER_DFT)/targets/targets.log,^check_targets: PASS)
+
+# Instances that stepping B of release 1.2 touched in its base, at most 3%
+low-power-touch:
+	tclsh scripts/count_touched.tcl $(LOW_POWER_FLOW)/final.def $(LOW_POWER_STEPPING_B)/final.def $(LOW_POWER_STEPPING_B)/touched.txt 3

@@ -52,8 +52,17 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     }
     set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-    check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-        [format "utilization %.2f %% with taps and SRAMs (%.1f %% planned)" $utilization $target_utilization]
+    if {[info exists ::env(FIXED_DIE)]} {
+        # A revision that keeps an earlier outline holds its die instead
+        lassign [split $::env(FIXED_DIE) x] fixed_width fixed_height
+        check [expr {abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001}] \
+            [format "die %.2f x %.2f um (%.2f x %.2f um kept)" $die_width $die_height $fixed_width $fixed_height]
+        check [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+            [format "utilization %.2f %% with taps and SRAMs (at most %.1f %%)" $utilization $target_utilization]
+    } else {
+        check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+            [format "utilization %.2f %% with taps and SRAMs (%.1f %% planned)" $utilization $target_utilization]
+    }
 }
 
 # Supply grid, while only taps and SRAMs stand on it
@@ -257,9 +266,18 @@ if {$stage eq "placed"} {
 }
 
 # Routing layers in the flow's settings
-set settings [open $::env(FLOW_CONFIG) r]
-set text [read $settings]
-close $settings
+proc read_settings {path} {
+    set settings [open $path r]
+    set text [read $settings]
+    close $settings
+
+    # Settings that a revision takes from the base's file
+    foreach {line name} [regexp -all -inline -line {^include \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(.*)$} $text] {
+        append text \n [read_settings [file join [file dirname $path] $name]]
+    }
+    return $text
+}
+set text [read_settings $::env(FLOW_CONFIG)]
 check [regexp -line {^export MIN_ROUTING_LAYER = met1$} $text] "signals routed from met1"
 check [regexp -line {^export MAX_ROUTING_LAYER = met4$} $text] "signals routed up to met4"
 

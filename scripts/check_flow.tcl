@@ -97,6 +97,31 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $open] == 0}] "every supply pin on its net ([llength $open] open[expr {[llength $open] ? ": [join [lrange $open 0 4] {, }]" : ""}])"
 
+# Clock gates open while the chains shift: each test enable reaches a test
+# control port through buffers and inverter pairs alone
+set stray {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    set port ""
+    set inverted 0
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { set port [[lindex $bterms 0] getName]; break }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv)_\d+$} $cell -> clock kind]} break
+        if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$inverted || $port ni {scan_enable scan_mode}} { lappend stray [$inst getName] }
+}
+check [expr {$gates > 0 && [llength $stray] == 0}] \
+    "$gates clock gates with their test enable on scan_enable or scan_mode ([llength $stray] not[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}])"
+
 if {$failures} {
     puts "check_flow: $failures failed"
     exit 1

@@ -25,9 +25,9 @@ step() {
     grep -E "^(PASS|FAIL|ERROR|OPEN|SKIP|N/A) |^SIGNOFF|FIGURE" build/ci/$name.log | head -40
 }
 
-# Function checks of the sign-off on release 1.1, the patched sources
+# Function checks of the sign-off on release 1.2, release 1.1's patched sources
 step queue_fix_sources make queue-fix-src
-step signoff_function signoff run signoff/hit_concentrator_queue_fix.toml --only lock,design,bench,mutants,coverage
+step signoff_function signoff run signoff/hit_concentrator_low_power.toml --only lock,design,bench,mutants,coverage
 
 # Flow through global placement, its checks and their self-tests
 step flow make ci-flow

@@ -41,3 +41,42 @@ foreach clock {core_clk exp_clk fabric_clk} {
         puts [format "clock_report:   %s %+.0f ps from the mean, slew %.0f ps" $name [expr {1000 * ($arrival - $centre)}] [expr {1000 * $slew}]]
     }
 }
+
+
+# Count the tree cells and clock gates below each clock port
+set block [ord::get_db_block]
+set core_area [expr {[[$block getCoreArea] dx] * double([[$block getCoreArea] dy])}]
+foreach clock {core_clk exp_clk fabric_clk} {
+    set cells 0
+    set gates 0
+    set frontier [list [[$block findBTerm $clock] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match *__sdlclkp_* $cell]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                incr gates
+                lappend frontier [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {__clk(buf|inv)|__(buf|inv)_} $cell]} {
+                incr cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
+                }
+            }
+        }
+    }
+    puts [format "clock_report: %s %d tree cells, %d clock gates" $clock $cells $gates]
+}
+
+# Utilization of the core, taps, SRAMs and fill aside from the cells
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__(fill|decap|tap)} [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+puts [format "clock_report: utilization %.2f %% of the core, SRAMs included, taps and fill aside" [expr {100.0 * $area / $core_area}]]
