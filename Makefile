@@ -228,9 +228,21 @@ define handoff_views
 			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
 endef
 
-# Release 1.1's views by default, release 1.0's by name
-handoff: handoff-queue-fix handoff-queue-fix-stepping-b
+# Release 1.2's views by default, earlier releases' by name
+handoff: handoff-low-power handoff-low-power-stepping-b
+handoff-release-1.1: handoff-queue-fix handoff-queue-fix-stepping-b
 handoff-release-1.0: handoff-base handoff-stepping-b
+
+.PHONY: handoff-release-1.1 handoff-low-power handoff-low-power-stepping-b
+handoff-low-power: private STAMPS := $(HANDOFF)/stamps
+handoff-low-power: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-low-power: low-power-final
+	$(call handoff_views,low_power,$(LOW_POWER_FLOW),$(BASE_PERIOD))
+
+handoff-low-power-stepping-b: private STAMPS := $(HANDOFF)/stamps
+handoff-low-power-stepping-b: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-low-power-stepping-b: low-power-stepping-b
+	$(call handoff_views,low_power_stepping_b,$(LOW_POWER_STEPPING_B),$(STEPPING_B_PERIOD))
 
 handoff-queue-fix: private STAMPS := $(HANDOFF)/stamps
 handoff-queue-fix: queue-fix-final
@@ -711,21 +723,21 @@ LOW_POWER := build/low_power
 LOW_POWER_FLOW ?= $(LOW_POWER)/flow
 LOW_POWER_GATES := CLOCK_GATE_CELL=sky130_fd_sc_hd__sdlclkp_2 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=0 \
 	CLOCK_GATE_OPTIONS=-not_behind_gates
-LOW_POWER_PINS := $(RESULTS)/3_2_place_iop.tcl
+LOW_POWER_PINS := $(BUILD)/placed.def
 LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_FLOW) RTL_FILES="$(QUEUE_FIX_RTL)" \
 	FLOW_CONFIG=flow/low_power/config.mk FLOW_EXTRA_FILES="$(wildcard flow/low_power/*) $(LOW_POWER_PINS)" $(LOW_POWER_GATES) \
 	FIXED_DIE_ENV=FIXED_DIE=2770.32x1846.88
 
 .PHONY: low-power-synth low-power-place low-power-cts low-power-grt low-power-final
-low-power-synth: queue-fix-src global-place
+low-power-synth: queue-fix-src place
 	$(LOW_POWER_MAKE) synth
-low-power-place: queue-fix-src global-place
+low-power-place: queue-fix-src place
 	$(LOW_POWER_MAKE) place
-low-power-cts: queue-fix-src global-place
+low-power-cts: queue-fix-src place
 	$(LOW_POWER_MAKE) cts
-low-power-grt: queue-fix-src global-place
+low-power-grt: queue-fix-src place
 	$(LOW_POWER_MAKE) grt
-low-power-final: queue-fix-src global-place
+low-power-final: queue-fix-src place
 	$(LOW_POWER_MAKE) final
 
 # Stepping B of release 1.2: the timing round on the routed release 1.2 base
@@ -760,7 +772,7 @@ LOW_POWER_DFT := $(LOW_POWER)/dft
 low-power-checks: low-power-ci-flow low-power-equiv low-power-scan-flush queue-fix-xcheck low-power-targets
 
 # Constraints, floorplan and scan settings of the placed release 1.2 design
-low-power-ci-flow: queue-fix-src global-place
+low-power-ci-flow: queue-fix-src place
 	$(LOW_POWER_MAKE) ci-flow
 
 low-power-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
@@ -785,9 +797,20 @@ low-power-targets: private BUILD := $(LOW_POWER_FLOW)
 low-power-targets: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 low-power-targets:
 	$(call dft_check,low-power-targets,\
-		$(call targets_run,$(LOW_POWER_FLOW)/final.odb),\
+		FIXED_DIE=2770.32x1846.88 $(call targets_run,$(LOW_POWER_FLOW)/final.odb),\
 		$(LOW_POWER_DFT)/targets/targets.log,^check_targets: PASS)
 
 # Instances that stepping B of release 1.2 touched in its base, at most 3%
 low-power-touch:
 	tclsh scripts/count_touched.tcl $(LOW_POWER_FLOW)/final.def $(LOW_POWER_STEPPING_B)/final.def $(LOW_POWER_STEPPING_B)/touched.txt 3
+
+# Pictures of release 1.2: the routed layout and the global router's
+# overflow over the placement
+.PHONY: low-power-picture low-power-congestion-map
+low-power-picture: private SRAM_LEF := $(LOW_POWER_FLOW)/views/$(SRAM).lef
+low-power-picture: low-power-final
+	DEF=$(LOW_POWER_FLOW)/final.def IMAGE=$(LOW_POWER)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
+		$(view_run) scripts/picture.tcl
+
+low-power-congestion-map: queue-fix-src place
+	$(LOW_POWER_MAKE) congestion-map

@@ -265,3 +265,172 @@ that covers each case.
        window, as the testbench sets it.
      - fixed
      - ``sync_overflow`` (``make sync-overflow`` on release 1.0)
+
+Release 1.2
+-----------
+
+The power plan of release 1.2 (section Release 1.2 power plan of the hit
+concentrator plan) was read by a reviewer who had only the Saloon-HMC block
+implementation specification, the plan and the hit concentrator interface
+specification, and who looked for what inferred clock gates break. Findings
+P1 to P15 are below, with the change that followed and the check or run
+that covers each. Sign-off checks are named by their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 8 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - P1
+     - A gate's clock arrives ahead of its flops', so its enable has less
+       of the period than a flop's data, and synthesis, which times ideal
+       clocks, cannot see that. A base that passes at 11.904 ns can then
+       leave enables late at 11.428 ns, where stepping B may only resize
+       and buffer.
+     - serious
+     - The flow repairs release 1.2 at 11.428 ns, so the base is built for
+       stepping B's clock, gate enables included. The round then starts at
+       a positive slack.
+     - fixed
+     - ``slack`` of both release 1.2 configurations (the gates' setup
+       checks at ss), the stepping B round's start figures
+   * - P2
+     - The flow sizes the die from the netlist at 48%, so a smaller
+       netlist moves the die and every pin. A fixed die instead drops the
+       utilization under 48%.
+     - serious
+     - The outline is set to release 1.1's, and every pin copies its shape
+       from release 1.0's layout. The utilization at the floorplan is
+       46.3%, under the 48% start, and the checks take a kept die in place
+       of the utilization band.
+     - fixed
+     - ``frozen`` (pins, pin order, outline against release 1.1),
+       ``make low-power-ci-flow``, ``make low-power-targets``
+   * - P3
+     - The tree figures of the plan did not fit together: a gate 2 ns up
+       the tree needs a subtree of its own, which 3,062 cells and one more
+       level cannot give.
+     - moderate
+     - The plan gives measured trees instead. A gate behind a ring buffer's
+       gate made the tree 0.9 ns later, so no gate is inferred behind
+       another.
+     - fixed
+     - the flow's clock report (cells and gates of each clock),
+       ``make low-power-targets`` (insertion at ss), ``clocks``
+   * - P4
+     - Release 1.1 put ``drop_pending`` on the free core clock so that its
+       long nets end at flop inputs; a gate on it would end them at an
+       enable pin with less time.
+     - moderate
+     - None needed: synthesis gave ``drop_pending`` and
+       ``close_sequence`` no gate (0 of 32 and 0 of 8 bits). The merge
+       queue and ``queue_sequence`` are gated.
+     - no fault
+     - the synthesized netlist, ``slack``
+   * - P5
+     - Chains stitched by location hop between gated and free branches,
+       where the shared clock path is short, and the flow repairs hold in
+       the functional mode only.
+     - serious
+     - Hold in shift mode is left to the sign-off at ff; a miss there
+       would need hold repair in shift mode.
+     - checked
+     - ``slack`` (shift mode, ff_n40C_1v95); ``make low-power-scan-flush``
+       shifts every chain but without delays
+   * - P6
+     - Hold at a gate's enable: a launch on a free branch can reach a gate
+       that stands only a level up while its latch is open.
+     - moderate
+     - The gates' hold checks are timed with every other endpoint.
+     - checked
+     - ``slack`` (func mode, ff_n40C_1v95)
+   * - P7
+     - The proofs hold ``scan_enable`` at 0, and the scan flush drives
+       ``scan_mode`` and ``scan_enable`` together, so neither sees a test
+       enable left tied or on the wrong control. Capture mode is proved
+       nowhere. The plan still said that ``scan_mode`` opens every gate.
+     - moderate
+     - The flow checks hold every gate's test enable to ``scan_enable`` or
+       ``scan_mode`` through buffers and inverter pairs (733 gates), with a
+       self-test that ties one low. The plan states which control opens
+       which gates. Capture is not checked: there is no ATPG run.
+     - fixed, capture open
+     - ``make low-power-ci-flow``, ``make check-selftest``
+       (``tied_gate_test_enable``)
+   * - P8
+     - Power from RTL activity would leave the inferred gates' clock nets
+       unannotated or at the full clock rate.
+     - serious if so
+     - None needed: the sign-off simulates the final netlist on the
+       workload and annotates every pin.
+     - no fault
+     - ``power`` (annotated item)
+   * - P9
+     - Nothing keeps gates off ``exp_clk`` and ``fabric_clk``: the hit FIFO
+       words and the AHB-Lite fields could be gated, with their own tree and
+       hold issues.
+     - minor
+     - Synthesis left the hit FIFO words ungated (their enable comes from
+       the core reset's synchronizer on ``exp_clk``) and gated one field on
+       ``fabric_clk``; ``exp_clk`` has no inferred gate.
+     - checked
+     - the flow's clock report, ``slack`` and ``clocks`` in both modes
+   * - P10
+     - With ``scan_mode`` held at 0 each clear comes from its synchronizer
+       and is timed, so the stated cause of the synthesis constraints did
+       not follow; they also time the resets as synchronous inputs.
+     - minor
+     - The plan gives the cause seen: synthesis keeps the bypass that case
+       analysis switches off, so the clears reach the reset ports. The
+       added timing is in synthesis alone; layout and sign-off keep the
+       constraints.
+     - fixed
+     - the synthesis log (gates before and after), ``rtl``, ``equiv``
+   * - P11
+     - If the core decoded writes from the fabric-side address, gate
+       enables would take an input from another clock.
+     - serious if so
+     - None needed: the register file decodes its own copies of address,
+       write and data, captured on the synchronized request edge, so every
+       gate enable there is on ``core_clk``.
+     - no fault
+     - ``crossings``, ``slack``
+   * - P12
+     - A later clock insertion moves the block's output and input windows
+       against its clock pin.
+     - moderate
+     - The budgets count from the mean clock arrival, as before. The
+       integration notes tell the integrator to time with release 1.2's
+       models, which carry the new arrival.
+     - fixed
+     - ``sdc``, ``constrained``, ``make handoff`` (timing models read
+       back)
+   * - P13
+     - The estimate charged 2 mW for the gates against the plan's own
+       3.9 uW a pin (2.7 mW), took the event counters as idle, and gave no
+       margin for enables kept as multiplexers.
+     - minor
+     - The estimate is corrected. The measured figures supersede it.
+     - fixed
+     - ``power`` of both configurations
+   * - P14
+     - The SRAM input driver lever is 0.2 mW a link, 1.6 mW for eight, at
+       a write rate that the workload exceeds.
+     - minor
+     - The estimate is corrected; the lever stays untaken, with its
+       distances measured.
+     - fixed
+     - ``make low-power-targets`` (driver distance)
+   * - P15
+     - The slew target covered flop clock pins at typical, while gates add
+       clock pins and outputs that can be slow at ss.
+     - minor
+     - The slew of every pin at every corner is the sign-off's electrical
+       check; the clock pins' slew at typical is the clocks check.
+     - checked
+     - ``electrical``, ``clocks``

@@ -1032,7 +1032,10 @@ delays are derated by 10% and every figure that rests on it is an estimate.
 
 In the ``func`` mode ``scan_mode`` and ``scan_enable`` are 0. In the ``shift``
 mode both are 1 and every clock runs at 50 ns (20 MHz). ``scan_mode`` bypasses
-the reset synchronizers and opens every clock gate through its test enable.
+the reset synchronizers and opens the clock gates of the source through
+their test enable. Release 1.2's inferred gates take ``scan_enable`` there,
+so they stand open while the chains shift and follow their enables in
+capture.
 Full scan uses eight chains: ``scan_in[5:0]`` to ``scan_out[5:0]`` on
 ``core_clk``, chain 6 on ``exp_clk`` and chain 7 on ``fabric_clk``, so that no
 chain crosses a clock. The chains are stitched by location after global
@@ -1437,6 +1440,293 @@ testbench must fail. Stepping B of release 1.1 is then the timing round of
 section Stepping B, run on the fixed base. It resizes cells and inserts
 buffers on the routed release 1.1 base for 87.5 MHz, and its logic is frozen
 as well.
+
+
+Release 1.2 power plan
+----------------------
+
+Release 1.2 is release 1.1's function in a new layout that draws at least
+10% less power at both speeds, with release 1.1's die, pins, pin order and
+layers, so that the chip's top level takes it unchanged. Its goals are those
+of the Saloon-HMC block implementation specification with the power goals
+of the low-power levels: at most 143.3 mW at 84.0 MHz and 146.4 mW at
+87.5 MHz on the workload run, each SRAM taken at 5 mW as before.
+
+Where the power goes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 base's whole sign-off (the run recorded in
+``runs/signoff.csv``) gives 159.3 mW at the typical corner on the workload
+run. Its groups, and its instance report summed by unit (registers by the
+unit that holds them; clock buffers and the logic that synthesis names by
+number in one row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Group
+     - mW
+     - Share
+   * - Sequential (19,147 flops and 9 clock gates)
+     - 61.6
+     - 38.7%
+   * - Macro (eight SRAMs: 40.0 at 5 mW each, 12.0 from their Liberty)
+     - 52.0
+     - 32.7%
+   * - Clock network (3,454 tree cells, their nets)
+     - 39.1
+     - 24.5%
+   * - Combinational
+     - 6.6
+     - 4.1%
+   * - Leakage, included above
+     - 0.08
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Unit (flops)
+     - flops
+     - mW
+     - load only when
+   * - Register file t0 words
+     - 3,072
+     - 12.18
+     - an AHB-Lite write selects the word
+   * - Prefetch FIFOs (8)
+     - 1,880
+     - 7.96
+     - an entry arrives or the merge pops
+   * - Ring buffers (8, behind their own gates)
+     - 4,200
+     - 7.00
+     - a hit, close, reopen or read
+   * - Readout (8)
+     - 1,824
+     - 7.21
+     - a bin is read or sorted
+   * - Hit FIFOs (8)
+     - 2,648
+     - 6.93
+     - a hit arrives (write side, ``exp_clk``)
+   * - Event counters
+     - 1,280
+     - 5.09
+     - an event of the counter
+   * - Window budget
+     - 1,215
+     - 4.10
+     - every cycle (pipelined sums)
+   * - Hit pipelines (8)
+     - 912
+     - 3.28
+     - every cycle
+   * - Merge
+     - 757
+     - 3.09
+     - a pick, a close or a drop
+   * - Register file masks, offsets and the rest
+     - 892
+     - 3.38
+     - an AHB-Lite access
+   * - Link captures, framer, window control and timer, AHB-Lite slave,
+       reset synchronizers
+     - 467
+     - 1.39
+     -
+
+A flop draws 2 to 4 uW at 84.0 MHz (3.9 uW for ``sdfrtp_1``), almost all
+of it at its clock pin, whether its data moves or not: the sequential group
+is almost all clock. Of the 19,147
+flops, 9,905 load only under an enable, which the multiplexer of an enable
+flop or a hold loop keeps in place every cycle, and they draw 39.2 mW of the
+61.6 mW.
+
+Levers
+~~~~~~
+
+Each lever was weighed on release 1.1's figures before any layout. Savings
+are at 84.0 MHz on the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Lever
+     - Estimate
+     - Cost, and decision
+   * - Clock gates inferred on enable registers
+     - 25 to 33 mW: the 39.2 mW of the enable flops, less what their
+       enables stay open (near zero for the 3,584 register file bits, a
+       fifth to a half of the cycles for the prefetch, readout, merge words
+       and event counters), less the gates' own clock pins (about 2.7 mW for
+       700 gates at 3.9 uW), plus the quiet leaves behind closed gates (up
+       to 8 mW of the 39.1 mW clock network)
+     - Synthesis groups registers by enable, a gate for four bits at least
+       (a gate's clock pin costs about what one flop's does, so four bits
+       closed half the time already pay for it) and as many as cost and
+       drive allow. Registers behind the ring buffers' own gates get none:
+       their clock already stops while the ring buffer idles, and a second
+       gate level made the whole tree 0.9 ns later (section Release 1.2
+       clock tree). Each enable must meet the latch setup at its gate, whose
+       clock arrives earlier than the flops'; synthesis keeps the
+       multiplexer where an enable is late or untimed (the hit FIFO words,
+       whose write enable comes from the core reset's synchronizer on
+       ``exp_clk``). Area falls, since enable multiplexers and ``sedfxtp``
+       cells go. Test: each inferred gate's test enable is ``scan_enable``,
+       so every gate is open while the chains shift, and in capture its
+       enable logic decides, where a tester sees it. Taken.
+   * - SRAM clocks and port activity
+     - under 1 mW
+     - The ring buffer's own gate already stops both SRAM clocks unless a
+       hit, close, reopen or read is under way, and the 5 mW a macro of the
+       sign-off is fixed. Separate gates for the write and read ports would
+       save only the Liberty clock power of the idle port (at most 6 mW of
+       the 12.0 mW, less on the workload, where both ports work every few
+       cycles) and need an RTL change. Not taken.
+   * - Clock tree with less insertion delay
+     - 1 to 3 mW
+     - The tree's power is its wire and cells, not its delay. Trees built
+       on the placed release 1.2 design with looser slew (0.20 ns at ss),
+       looser skew (0.5 ns), longer buffer spans (400 um) or larger tree
+       cells all came out later and no smaller in wire (section Release 1.2
+       clock tree), and the looser slew left the typical corner's clock
+       pins at 145 ps, 3% under the limit. The tree keeps release 1.1's
+       settings (0.15 ns slew at ss, 0.3 ns skew) and the targets below.
+   * - Downsizing where there is slack
+     - under 1 mW
+     - The combinational group is 6.6 mW in all; resizing it saves a
+       fraction, and setup repair at 11.428 ns sizes the same cells up
+       again. Not taken.
+   * - Scan-enable tree
+     - about 0
+     - ``scan_enable`` is held at 0 in functional operation, so its 2,900
+       buffers never switch; their leakage is part of 0.08 mW. Not taken.
+   * - SRAM input drivers' distance
+     - about 2 mW
+     - A 1 mm input wire of a data bit is about 0.2 pF; 32 such bits of a
+       link toggling at a tenth of the cycles draw about 0.2 mW, 1.6 mW for
+       the eight links, more at the workload's write rate. Most inputs
+       stand within 100 um of their driver (the flow's capture placement);
+       only the worst few are long. Not taken as a lever of its own.
+
+Clock gates alone meet both goals with margin: the estimate puts release 1.2
+at 126 to 134 mW at 84.0 MHz, 9 to 17 mW under the goal of 143.3 mW.
+
+Release 1.2 clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock tree of release 1.0 (built once, kept by release 1.1) has
+3,062 cells for 16,507 sinks, 17 levels, 287 mm of wire and an insertion of
+3.20 to 3.28 ns at ss as built (1.83 to 2.10 ns at typical). Sign-off reads
+its flops' arrivals 0.42 to 0.49 ns apart at ss, SRAM clock pins included.
+The tree builder balances the branches behind gates against the free ones,
+so the deepest gated branch sets the insertion of the whole tree. The trees
+below were built on release 1.2's placed design with the flow's clock
+report (insertion and cells at ss as built, arrivals at typical).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tree
+     - Cells
+     - Insertion at ss
+     - Typical mean
+     - Wire
+   * - Release 1.0, no inferred gates
+     - 3,062
+     - 3.20 to 3.28 ns
+     - 1.92 ns
+     - 287 mm
+   * - Gates also behind the ring buffers' gates
+     - 2,554
+     - 4.15 to 4.37 ns
+     - 2.45 ns
+     - 320 mm
+   * - The same, gates copied by the tree builder
+     - 2,388
+     - 4.18 to 4.40 ns
+     - 2.43 ns
+     - 329 mm
+   * - No gate behind another (chosen)
+     - 2,745
+     - 3.36 to 3.52 ns
+     - 2.00 ns
+     - 337 mm
+
+A gate behind a ring buffer's gate puts a second gate and a second subtree
+on its registers' path, and the ring buffers' registers spread over up to
+2.4 mm beside their SRAMs, so that branch came out 0.9 ns later than any
+other and the balancing took every branch down to it. On the smaller outline
+of a first trial, looser slew (0.20 ns at ss), looser skew (0.5 ns), buffer
+spans of 400 um and larger tree cells each gave a later tree with no less
+wire, and the looser slew left the typical clock pins at 145 ps. The tree
+keeps release 1.1's settings (0.15 ns slew at ss, 0.3 ns skew). Its targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 tree
+     - Release 1.2 target
+   * - Tree cells, ``core_clk``
+     - 3,062
+     - at most 3,062
+   * - Insertion at ss, as built
+     - 3.20 to 3.28 ns
+     - at most 3.6 ns
+   * - Skew of the flops at ss, sign-off
+     - 0.42 to 0.49 ns
+     - at most 0.5 ns
+   * - Clock-pin slew at typical, sign-off
+     - 117.9 ps
+     - at most 135 ps (10% inside the limit)
+
+The later insertion shifts the block's clock-to-output and input windows
+against its clock pin. The port budgets are counted from the mean clock
+arrival, as in release 1.1, so they hold; the top level reads the new
+arrival from release 1.2's timing models (section Hand-off in the
+integration notes).
+
+Release 1.2 layouts
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a new run of the flow, since gates change the clock network
+of every unit. Its sources are release 1.1's (``rtl/`` with
+``eco/queue_fix.patch``); no RTL change is made. Synthesis infers the gates
+(``sky130_fd_sc_hd__sdlclkp_2``, four bits at least, none behind another
+gate). Synthesis keeps the logic that case analysis would switch off, so it
+sees every reset register's clear reach its reset port through the reset
+synchronizer's scan bypass. The 10 ns limit on the reset ports and the test
+controls without input delays then leave each clear untimed, and synthesis
+gates no register behind an untimed clear (it gated 87 bits so). Synthesis
+therefore times the reset release on its clock and the test controls on
+``core_clk``, with case analysis still holding them at 0. The layout and
+sign-off read the constraints as written.
+
+The outline is release 1.1's (2770.32 x 1846.88 um), set by the flow
+rather than sized from the netlist, so the SRAMs and rings come out in the
+same places. Each pin takes its shape from release 1.0's placed layout
+after the floorplan and stays fixed through the flow's pin step, because
+the pin commands round some shapes by 5 nm. With the smaller netlist the
+floorplan's utilization is 46.3%, against 47.8% for release 1.0. The flow
+repairs timing at the stepping B period (11.428 ns), so the base meets
+11.904 ns with margin and stepping B needs few cells.
+
+The flow is release 1.0's: outline, SRAM places, pins by edge, power grid
+and rings, taps, scan swap, eight chains stitched by location, capture flops
+at the SRAM pins, SRAM clock pins on tree leaves, repair at both corners,
+slew and antenna repair on the extracted wires, fill and GDS. Its one new
+step connects each inferred gate's test enable to ``scan_enable`` when the
+flops become scan flops. Gated flops stay in their clock's chains, since
+each gate opens while the chains shift. Stepping B of release 1.2 is the
+timing round of section Stepping B on the routed release 1.2 base, at most
+3% of its instances touched.
 
 
 Verification

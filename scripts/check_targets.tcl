@@ -71,9 +71,22 @@ if {abs($floorplan_aspect - $aspect) > 1e-6} {
 }
 set utilization [expr {100.0 * $floorplan_area / $core_area}]
 puts [format "check_targets: floorplan %d instances, %.0f um2 over a core of %.0f um2" $floorplan_cells $floorplan_area $core_area]
-row "utilization at the floorplan" [format "%.2f %%" $utilization] \
-    [format "%.1f +- %.1f %%" $target_utilization $utilization_tolerance] \
-    [expr {abs($utilization - $target_utilization) <= $utilization_tolerance ? "PASS" : "FAIL"}]
+if {[info exists ::env(FIXED_DIE)]} {
+    # A revision that keeps an earlier outline holds its die instead
+    lassign [split $::env(FIXED_DIE) x] fixed_width fixed_height
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set kept [expr {abs([$die dx] / double($dbu) - $fixed_width) < 0.001 && abs([$die dy] / double($dbu) - $fixed_height) < 0.001}]
+    row "die kept" [format "%.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
+        [format "%.2f x %.2f um" $fixed_width $fixed_height] [expr {$kept ? "PASS" : "FAIL"}]
+    row "utilization at the floorplan" [format "%.2f %%" $utilization] \
+        [format "at most %.1f %%" [expr {$target_utilization + $utilization_tolerance}]] \
+        [expr {$utilization <= $target_utilization + $utilization_tolerance ? "PASS" : "FAIL"}]
+} else {
+    row "utilization at the floorplan" [format "%.2f %%" $utilization] \
+        [format "%.1f +- %.1f %%" $target_utilization $utilization_tolerance] \
+        [expr {abs($utilization - $target_utilization) <= $utilization_tolerance ? "PASS" : "FAIL"}]
+}
 
 # Classify a master as a register, a macro or logic
 proc kind_of {master} {
