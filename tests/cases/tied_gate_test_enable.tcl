@@ -5,6 +5,9 @@ edit {
     set block [ord::get_db_block]
     set gate [$block findInst {g_link\[3\].u_ring_buffer.u_clock_gate.u_cell}]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] selftest_tie]
+    foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+        [$tie findITerm $pin] connect [$block findNet $supply]
+    }
     set net [odb::dbNet_create $block selftest_tie_low]
     [$tie findITerm LO] connect $net
     set test_enable [$gate findITerm SCE]
