@@ -345,7 +345,7 @@ congestion-map: grt
 
 # Worst ten setup paths at ss and hold paths at ff in functional mode, from
 # the last whole sign-off of each revision
-WORST_PATH_RUNS ?= $(TOP)_queue_fix $(TOP)_stepping_b_queue_fix
+WORST_PATH_RUNS ?= $(TOP)_low_power $(TOP)_stepping_b_low_power
 
 worst-paths:
 	for name in $(WORST_PATH_RUNS); do \
@@ -482,7 +482,9 @@ endef
 # header dates aside. The self-test spoils a netlist and a GDS and must fail.
 COMPARED_FILES := flow/final.def flow/final.odb flow/final.gds queue_fix/synth/hit_concentrator.v \
 	queue_fix/eco/final.def queue_fix/eco/final.odb queue_fix/eco/final.gds \
-	queue_fix/stepping_b/final.def queue_fix/stepping_b/final.odb queue_fix/stepping_b/final.gds
+	queue_fix/stepping_b/final.def queue_fix/stepping_b/final.odb queue_fix/stepping_b/final.gds \
+	low_power/flow/synth/hit_concentrator.v low_power/flow/final.def low_power/flow/final.gds \
+	low_power/stepping_b/final.def low_power/stepping_b/final.gds
 compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER=/path/to/the/other/build"; exit 1; }
 	python3 scripts/compare_builds.py build $(OTHER) $(COMPARED_FILES)
@@ -492,7 +494,7 @@ compare-builds-selftest:
 		python3 tests/cases/compare/spoiled_copy.py build build/compare_selftest \
 			queue_fix/synth/hit_concentrator.v flow/final.gds $(filter-out queue_fix/synth/hit_concentrator.v flow/final.gds,$(COMPARED_FILES)) && \
 		python3 scripts/compare_builds.py build build/compare_selftest $(COMPARED_FILES),\
-		build/compare_selftest.log,^compare_builds: FAIL 2 of 10 files)
+		build/compare_selftest.log,^compare_builds: FAIL 2 of 15 files)
 
 # Shift through every scan chain of the routed netlist
 scan-flush:

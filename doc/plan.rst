@@ -1652,11 +1652,16 @@ report (insertion and cells at ss as built, arrivals at typical).
      - 4.18 to 4.40 ns
      - 2.43 ns
      - 329 mm
-   * - No gate behind another (chosen)
+   * - No gate behind another (the settings kept)
      - 2,745
      - 3.36 to 3.52 ns
      - 2.00 ns
      - 337 mm
+   * - The release layout (pins fixed, density 0.55)
+     - 2,367
+     - 3.84 to 4.04 ns
+     - 2.21 ns (sign-off)
+     - 304 mm
 
 A gate behind a ring buffer's gate puts a second gate and a second subtree
 on its registers' path, and the ring buffers' registers spread over up to
@@ -1665,7 +1670,11 @@ other and the balancing took every branch down to it. On the smaller outline
 of a first trial, looser slew (0.20 ns at ss), looser skew (0.5 ns), buffer
 spans of 400 um and larger tree cells each gave a later tree with no less
 wire, and the looser slew left the typical clock pins at 145 ps. The tree
-keeps release 1.1's settings (0.15 ns slew at ss, 0.3 ns skew). Its targets:
+keeps release 1.1's settings (0.15 ns slew at ss, 0.3 ns skew). With the
+same settings the tree followed the placement between layouts, from 3.09
+to 4.04 ns of insertion (record Release 1.2 layouts and sign-off in
+``runs/``), and the release layout misses the insertion target below. Its
+targets:
 
 .. list-table::
    :header-rows: 1
@@ -1680,8 +1689,8 @@ keeps release 1.1's settings (0.15 ns slew at ss, 0.3 ns skew). Its targets:
    * - Insertion at ss, as built
      - 3.20 to 3.28 ns
      - at most 3.6 ns
-   * - Skew of the flops at ss, sign-off
-     - 0.42 to 0.49 ns
+   * - Spread of the flops' arrivals at ss (``make targets``)
+     - 0.421 ns
      - at most 0.5 ns
    * - Clock-pin slew at typical, sign-off
      - 117.9 ps

@@ -15,6 +15,22 @@ hit_concentrator,setup_slack_ns,0.915887
 hit_concentrator,synth_cells,71824
 hit_concentrator,timed_endpoints,95260
 hit_concentrator,wire_length_um,6.12883e+06
+hit_concentrator_low_power,bench_frame_hits,60
+hit_concentrator_low_power,bench_load_end_ns,19906
+hit_concentrator_low_power,bench_load_start_ns,4787
+hit_concentrator_low_power,cell_area_um2,980884
+hit_concentrator_low_power,core_area_um2,5.01886e+06
+hit_concentrator_low_power,die_area_um2,5.11645e+06
+hit_concentrator_low_power,excepted_endpoints,1614
+hit_concentrator_low_power,exceptions,15
+hit_concentrator_low_power,hold_slack_ns,0.083121
+hit_concentrator_low_power,max_delays_ns,10
+hit_concentrator_low_power,period_ns,11.904
+hit_concentrator_low_power,power_mw,108.598
+hit_concentrator_low_power,setup_slack_ns,0.800758
+hit_concentrator_low_power,synth_cells,64972
+hit_concentrator_low_power,timed_endpoints,89496
+hit_concentrator_low_power,wire_length_um,5.65713e+06
 hit_concentrator_queue_fix,bench_frame_hits,60
 hit_concentrator_queue_fix,bench_load_end_ns,19906
 hit_concentrator_queue_fix,bench_load_start_ns,4787
