@@ -235,12 +235,12 @@ handoff-release-1.0: handoff-base handoff-stepping-b
 
 .PHONY: handoff-release-1.1 handoff-low-power handoff-low-power-stepping-b
 handoff-low-power: private STAMPS := $(HANDOFF)/stamps
-handoff-low-power: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-low-power: private SRAM_LIB = $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 handoff-low-power: low-power-final
 	$(call handoff_views,low_power,$(LOW_POWER_FLOW),$(BASE_PERIOD))
 
 handoff-low-power-stepping-b: private STAMPS := $(HANDOFF)/stamps
-handoff-low-power-stepping-b: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-low-power-stepping-b: private SRAM_LIB = $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 handoff-low-power-stepping-b: low-power-stepping-b
 	$(call handoff_views,low_power_stepping_b,$(LOW_POWER_STEPPING_B),$(STEPPING_B_PERIOD))
 
@@ -265,11 +265,11 @@ handoff-stepping-b: stepping-b
 # must each fail the read-back
 handoff-selftest:
 	$(call dft_expect_failure,handoff-selftest,\
-		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/queue_fix $(HANDOFF)/selftest ss_100C_1v60 && \
+		tclsh tests/cases/handoff/truncated_liberty.tcl $(HANDOFF)/low_power $(HANDOFF)/selftest ss_100C_1v60 && \
 		$(call handoff_read_back,$(HANDOFF)/selftest),\
 		$(HANDOFF)/selftest.log,^handoff_read: FAIL ss_100C_1v60 timing model unreadable)
 	$(call dft_expect_failure,handoff-selftest,\
-		tclsh tests/cases/handoff/slow_in_fast.tcl $(HANDOFF)/queue_fix $(HANDOFF)/selftest_corners ss_100C_1v60 ff_n40C_1v95 && \
+		tclsh tests/cases/handoff/slow_in_fast.tcl $(HANDOFF)/low_power $(HANDOFF)/selftest_corners ss_100C_1v60 ff_n40C_1v95 && \
 		$(call handoff_read_back,$(HANDOFF)/selftest_corners),\
 		$(HANDOFF)/selftest_corners.log,^handoff_read: FAIL corner order)
 

@@ -2,27 +2,29 @@ Hand-off views
 ==============
 
 The hit concentrator core goes to the chip integrator as one hard block,
-``hit_concentrator``, with a set of views for each revision. In release 1.1
-the base views come from the routed base after the functional ECO at 84.0
-MHz (``build/queue_fix/eco``), and the stepping B views from the stepping B
-database at 87.5 MHz built on it (``build/queue_fix/stepping_b``). Each set
+``hit_concentrator``, with a set of views for each revision. In release 1.2
+the base views come from the routed release 1.2 base at 84.0 MHz
+(``build/low_power/flow``), and the stepping B views from the stepping B
+database at 87.5 MHz built on it (``build/low_power/stepping_b``). Each set
 is read back by the tool that an integrator uses for it, so a view that is
 missing or unreadable stops the build.
 
 Building the views
 ------------------
 
-You build both sets of release 1.1 with::
+You build both sets of release 1.2 with::
 
     make handoff
 
-or one of them with ``make handoff-queue-fix`` or
-``make handoff-queue-fix-stepping-b``. These run the flow, the functional
-ECO and the stepping B round first where their databases are out of date.
-The views land in ``build/handoff/queue_fix`` and
-``build/handoff/queue_fix_stepping_b``, with the logs of every step in
-``logs/`` beside them. ``make handoff-release-1.0`` builds release 1.0's sets
-in ``build/handoff/base`` and ``build/handoff/stepping_b``. A step is redone
+or one of them with ``make handoff-low-power`` or
+``make handoff-low-power-stepping-b``. These run the flow and the stepping B
+round first where their databases are out of date. The views land in
+``build/handoff/low_power`` and ``build/handoff/low_power_stepping_b``, with
+the logs of every step in ``logs/`` beside them. ``make
+handoff-release-1.1`` builds release 1.1's sets in
+``build/handoff/queue_fix`` and ``build/handoff/queue_fix_stepping_b``, and
+``make handoff-release-1.0`` release 1.0's in ``build/handoff/base`` and
+``build/handoff/stepping_b``. A step is redone
 only when its database, scripts or constraints change. The read-back runs
 every time, and each step prints its result lines as it goes. A set takes
 about 3 minutes on 4 threads, of which the read-back takes about 2.
@@ -92,8 +94,8 @@ A model written with several corners loaded takes the slow corner's
 clock-to-output delays into the fast view, which hides hold misses where the
 block is used. The read-back therefore compares the smallest entry of each
 clock-to-output delay table across the three models and fails unless slow >
-typical > fast holds for every one (308 tables on 77 outputs in both 1.1
-revisions, the fast entry at most 0.36 of the slow one). ``make
+typical > fast holds for every one (308 tables on 77 outputs in both 1.2
+revisions, the fast entry at most 0.33 of the slow one). ``make
 handoff-selftest`` writes a fast model from the slow one and sees this check
 fail, as it sees a truncated model fail the Liberty read.
 
@@ -141,7 +143,9 @@ It holds:
 
 The port delays count from each clock's edge at its port. The block's own
 sign-off counts them from the mean clock arrival at its registers, which is
-later by the clock insertion delay. In the release 1.0 base, whose clock tree
+later by the clock insertion delay. In release 1.2's base the mean arrival on ``core_clk`` is 4.06 ns at ss
+(sign-off), against 3.37 ns in release 1.1, so the shift below grows by
+0.7 ns there. In the release 1.0 base, whose clock tree
 release 1.1 keeps, that is 3.24 ns on
 ``core_clk`` at ss and 1.18 ns at ff (``exp_clk`` 1.89 and 0.75 ns,
 ``fabric_clk`` 0.98 and 0.37 ns). If you time the block flat from its
