@@ -387,38 +387,23 @@ signoff-timing: final
 # table holds its pins and outline to release 1.1's base, which is built
 # first.
 signoff:
-	@rm -f $(LOW_POWER)/signoff.failed
-	@mkdir -p $(LOW_POWER)
-	$(MAKE) --no-print-directory queue-fix-final || touch $(LOW_POWER)/signoff.failed
-	$(MAKE) --no-print-directory low-power-stepping-b || touch $(LOW_POWER)/signoff.failed
-	$(MAKE) --no-print-directory low-power-touch || touch $(LOW_POWER)/signoff.failed
-	$(MAKE) --no-print-directory -k low-power-checks || touch $(LOW_POWER)/signoff.failed
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) low-power-signoff-base low-power-signoff-stepping-b || touch $(LOW_POWER)/signoff.failed
-	@test ! -f $(LOW_POWER)/signoff.failed
+	$(call release_signoff,$(LOW_POWER),queue-fix-final low-power-stepping-b low-power-touch low-power-checks,\
+		low-power-signoff-base low-power-signoff-stepping-b)
 
 .PHONY: low-power-signoff-base low-power-signoff-stepping-b
 low-power-signoff-base:
-	signoff run signoff/$(TOP)_low_power.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOW_POWER)/signoff_base.log 2>&1; \
-		status=$$?; cat $(LOW_POWER)/signoff_base.log; exit $$status
+	$(call whole_signoff,$(TOP)_low_power,$(LOW_POWER)/signoff_base.log)
 
 low-power-signoff-stepping-b:
-	signoff run signoff/$(TOP)_stepping_b_low_power.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOW_POWER)/signoff_stepping_b.log 2>&1; \
-		status=$$?; cat $(LOW_POWER)/signoff_stepping_b.log; exit $$status
+	$(call whole_signoff,$(TOP)_stepping_b_low_power,$(LOW_POWER)/signoff_stepping_b.log)
 
 # Release 1.1: release 1.0's base, the functional ECO, stepping B on it,
 # the touch counts, the project's own checks and both whole sign-offs. A
 # stepping B build that fails leaves no layout behind, so that its touch
 # count and sign-off fail rather than judge an older one.
 signoff-release-1.1: final
-	@rm -f $(QUEUE_FIX)/signoff.failed
-	@mkdir -p $(QUEUE_FIX)
-	$(MAKE) --no-print-directory ci-flow || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory queue-fix-final || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory queue-fix-stepping-b || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory queue-fix-touch || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory -k queue-fix-checks || touch $(QUEUE_FIX)/signoff.failed
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) queue-fix-signoff-base queue-fix-signoff-stepping-b || touch $(QUEUE_FIX)/signoff.failed
-	@test ! -f $(QUEUE_FIX)/signoff.failed
+	$(call release_signoff,$(QUEUE_FIX),ci-flow queue-fix-final queue-fix-stepping-b queue-fix-touch queue-fix-checks,\
+		queue-fix-signoff-base queue-fix-signoff-stepping-b)
 
 # The two whole sign-offs of a release, one after the other by default,
 # and the second runs even when the first fails (-k). Two whole sign-offs
@@ -428,14 +413,28 @@ signoff-release-1.1: final
 SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= 7
 
+# A release's builds and checks, each run even when one before it fails,
+# then its whole sign-offs: $(call release_signoff,FOLDER,STEPS,SIGNOFFS)
+define release_signoff
+	@rm -f $(1)/signoff.failed
+	@mkdir -p $(1)
+	@for step in $(2); do \
+		$(MAKE) --no-print-directory -k $$step || touch $(1)/signoff.failed; \
+	done
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(3) || touch $(1)/signoff.failed
+	@test ! -f $(1)/signoff.failed
+endef
+
+# One whole sign-off with its log: $(call whole_signoff,CONFIGURATION,LOG)
+whole_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(2) 2>&1; \
+	status=$$?; cat $(2); exit $$status
+
 .PHONY: queue-fix-signoff-base queue-fix-signoff-stepping-b
 queue-fix-signoff-base:
-	signoff run signoff/$(TOP)_queue_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(QUEUE_FIX)/signoff_base.log 2>&1; \
-		status=$$?; cat $(QUEUE_FIX)/signoff_base.log; exit $$status
+	$(call whole_signoff,$(TOP)_queue_fix,$(QUEUE_FIX)/signoff_base.log)
 
 queue-fix-signoff-stepping-b:
-	signoff run signoff/$(TOP)_stepping_b_queue_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(QUEUE_FIX)/signoff_stepping_b.log 2>&1; \
-		status=$$?; cat $(QUEUE_FIX)/signoff_stepping_b.log; exit $$status
+	$(call whole_signoff,$(TOP)_stepping_b_queue_fix,$(QUEUE_FIX)/signoff_stepping_b.log)
 
 # Release 1.0: its base and stepping B, their checks and whole sign-offs
 signoff-release-1.0: final
@@ -496,12 +495,17 @@ compare-builds-selftest:
 		python3 scripts/compare_builds.py build build/compare_selftest $(COMPARED_FILES),\
 		build/compare_selftest.log,^compare_builds: FAIL 2 of 15 files)
 
-# Shift through every scan chain of the routed netlist
+# Shift through every scan chain of a routed netlist:
+# $(call scan_flush_check,NAME,DATABASE,FOLDER)
+define scan_flush_check
+	$(call dft_check,$(1),\
+		$(call scan_netlist_run,$(2),$(3)) && \
+		$(call scan_flush_run,$(3)/netlist.v,$(3)),\
+		$(3)/scan_flush.log,^SCAN FLUSH PASS)
+endef
+
 scan-flush:
-	$(call dft_check,scan-flush,\
-		$(call scan_netlist_run,$(BUILD)/final.odb,$(DFT)/flush) && \
-		$(call scan_flush_run,$(DFT)/flush/netlist.v,$(DFT)/flush),\
-		$(DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
+	$(call scan_flush_check,scan-flush,$(BUILD)/final.odb,$(DFT)/flush)
 
 scan-flush-selftest:
 	$(call dft_expect_failure,scan-flush-selftest,\
@@ -627,25 +631,29 @@ queue-fix-final: queue-fix-eco
 		$(call orfs_merge,$(QUEUE_FIX_ORFS),queue_fix) && \
 		cp $(QUEUE_FIX_RESULTS)/6_final.gds $(QUEUE_FIX_ECO)/final.gds)
 
+# Stepping B's timing round on a routed base, and its GDS:
+# $(call stepping_b_round_on,STAGE,BASE_DATABASE,FOLDER,VARIANT)
+define stepping_b_round_on
+	$(call stage,$(1)-round1,$(2) $(ECO_FILES),\
+		mkdir -p $(3)/round1 && rm -f $(3)/base_cells.txt && \
+		$(call eco_round_run,1,$(2),$(3)/round1,,$(3)/base_cells.txt) \
+			> $(3)/round1/round.log 2>&1 || { tail -20 $(3)/round1/round.log; exit 1; }; \
+		grep '^eco:' $(3)/round1/round.log)
+	$(call stage,$(1)-gds,$(3)/round1/eco.def $(3)/round1/eco.odb,\
+		mkdir -p $(3)/orfs/results/sky130hd/$(TOP)/$(4) $(3)/orfs/logs/sky130hd/$(TOP)/$(4) && \
+		cp $(3)/round1/eco.def $(3)/orfs/results/sky130hd/$(TOP)/$(4)/6_final.def && \
+		$(call orfs_merge,$(3)/orfs,$(4)) && \
+		cp $(3)/round1/eco.odb $(3)/final.odb && \
+		cp $(3)/round1/eco.def $(3)/final.def && \
+		cp $(3)/orfs/results/sky130hd/$(TOP)/$(4)/6_final.gds $(3)/final.gds)
+endef
+
 # Stepping B of release 1.1: the timing round on the fixed base
 QUEUE_FIX_STEPPING_B := $(QUEUE_FIX)/stepping_b
-QUEUE_FIX_STEPPING_B_ORFS := $(QUEUE_FIX_STEPPING_B)/orfs
-QUEUE_FIX_STEPPING_B_RESULTS := $(QUEUE_FIX_STEPPING_B_ORFS)/results/sky130hd/$(TOP)/queue_fix_stepping_b
 
 .PHONY: queue-fix-stepping-b
 queue-fix-stepping-b: queue-fix-final
-	$(call stage,queue-fix-stepping-b-round1,$(QUEUE_FIX_ECO)/final.odb $(ECO_FILES),\
-		mkdir -p $(QUEUE_FIX_STEPPING_B)/round1 && rm -f $(QUEUE_FIX_STEPPING_B)/base_cells.txt && \
-		$(call eco_round_run,1,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_STEPPING_B)/round1,,$(QUEUE_FIX_STEPPING_B)/base_cells.txt) \
-			> $(QUEUE_FIX_STEPPING_B)/round1/round.log 2>&1 || { tail -20 $(QUEUE_FIX_STEPPING_B)/round1/round.log; exit 1; }; \
-		grep '^eco:' $(QUEUE_FIX_STEPPING_B)/round1/round.log)
-	$(call stage,queue-fix-stepping-b-gds,$(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B)/round1/eco.odb,\
-		mkdir -p $(QUEUE_FIX_STEPPING_B_RESULTS) $(QUEUE_FIX_STEPPING_B_ORFS)/logs/sky130hd/$(TOP)/queue_fix_stepping_b && \
-		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B_RESULTS)/6_final.def && \
-		$(call orfs_merge,$(QUEUE_FIX_STEPPING_B_ORFS),queue_fix_stepping_b) && \
-		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.odb $(QUEUE_FIX_STEPPING_B)/final.odb && \
-		cp $(QUEUE_FIX_STEPPING_B)/round1/eco.def $(QUEUE_FIX_STEPPING_B)/final.def && \
-		cp $(QUEUE_FIX_STEPPING_B_RESULTS)/6_final.gds $(QUEUE_FIX_STEPPING_B)/final.gds)
+	$(call stepping_b_round_on,queue-fix-stepping-b,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_STEPPING_B),queue_fix_stepping_b)
 
 # Instances that the functional ECO touched in the release 1.0 base (at most
 # 1%), and that stepping B of release 1.1 touched in the fixed base (at most 3%)
@@ -666,14 +674,8 @@ queue-fix-equiv:
 	$(call equiv_run,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_STEPPING_B)/equiv)
 
 queue-fix-scan-flush:
-	$(call dft_check,queue-fix-scan-flush base,\
-		$(call scan_netlist_run,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_DFT)/flush) && \
-		$(call scan_flush_run,$(QUEUE_FIX_DFT)/flush/netlist.v,$(QUEUE_FIX_DFT)/flush),\
-		$(QUEUE_FIX_DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
-	$(call dft_check,queue-fix-scan-flush stepping B,\
-		$(call scan_netlist_run,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_DFT)/flush_b) && \
-		$(call scan_flush_run,$(QUEUE_FIX_DFT)/flush_b/netlist.v,$(QUEUE_FIX_DFT)/flush_b),\
-		$(QUEUE_FIX_DFT)/flush_b/scan_flush.log,^SCAN FLUSH PASS)
+	$(call scan_flush_check,queue-fix-scan-flush base,$(QUEUE_FIX_ECO)/final.odb,$(QUEUE_FIX_DFT)/flush)
+	$(call scan_flush_check,queue-fix-scan-flush stepping B,$(QUEUE_FIX_STEPPING_B)/final.odb,$(QUEUE_FIX_DFT)/flush_b)
 
 # Loaded drops by error injection: a copy of the patched sources whose
 # testbench forces the merge's full flag at chosen loaded pushes, since no
@@ -744,26 +746,13 @@ low-power-final: queue-fix-src place
 
 # Stepping B of release 1.2: the timing round on the routed release 1.2 base
 LOW_POWER_STEPPING_B := $(LOW_POWER)/stepping_b
-LOW_POWER_STEPPING_B_ORFS := $(LOW_POWER_STEPPING_B)/orfs
-LOW_POWER_STEPPING_B_RESULTS := $(LOW_POWER_STEPPING_B_ORFS)/results/sky130hd/$(TOP)/low_power_stepping_b
 
 .PHONY: low-power-stepping-b
 low-power-stepping-b: private STAMPS := $(LOW_POWER)/stamps
 low-power-stepping-b: private SYNTH_NETLIST := $(LOW_POWER_FLOW)/synth/$(TOP).v
 low-power-stepping-b: private SRAM_LIB := $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 low-power-stepping-b: low-power-final
-	$(call stage,low-power-stepping-b-round1,$(LOW_POWER_FLOW)/final.odb $(ECO_FILES),\
-		mkdir -p $(LOW_POWER_STEPPING_B)/round1 && rm -f $(LOW_POWER_STEPPING_B)/base_cells.txt && \
-		$(call eco_round_run,1,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_STEPPING_B)/round1,,$(LOW_POWER_STEPPING_B)/base_cells.txt) \
-			> $(LOW_POWER_STEPPING_B)/round1/round.log 2>&1 || { tail -20 $(LOW_POWER_STEPPING_B)/round1/round.log; exit 1; }; \
-		grep '^eco:' $(LOW_POWER_STEPPING_B)/round1/round.log)
-	$(call stage,low-power-stepping-b-gds,$(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B)/round1/eco.odb,\
-		mkdir -p $(LOW_POWER_STEPPING_B_RESULTS) $(LOW_POWER_STEPPING_B_ORFS)/logs/sky130hd/$(TOP)/low_power_stepping_b && \
-		cp $(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B_RESULTS)/6_final.def && \
-		$(call orfs_merge,$(LOW_POWER_STEPPING_B_ORFS),low_power_stepping_b) && \
-		cp $(LOW_POWER_STEPPING_B)/round1/eco.odb $(LOW_POWER_STEPPING_B)/final.odb && \
-		cp $(LOW_POWER_STEPPING_B)/round1/eco.def $(LOW_POWER_STEPPING_B)/final.def && \
-		cp $(LOW_POWER_STEPPING_B_RESULTS)/6_final.gds $(LOW_POWER_STEPPING_B)/final.gds)
+	$(call stepping_b_round_on,low-power-stepping-b,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_STEPPING_B),low_power_stepping_b)
 
 # The project's own checks on the release 1.2 layouts: equivalence with the
 # patched sources (the inferred gates standing for their enables), scan
@@ -785,14 +774,8 @@ low-power-equiv:
 	$(call equiv_run,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_STEPPING_B)/equiv)
 
 low-power-scan-flush:
-	$(call dft_check,low-power-scan-flush base,\
-		$(call scan_netlist_run,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_DFT)/flush) && \
-		$(call scan_flush_run,$(LOW_POWER_DFT)/flush/netlist.v,$(LOW_POWER_DFT)/flush),\
-		$(LOW_POWER_DFT)/flush/scan_flush.log,^SCAN FLUSH PASS)
-	$(call dft_check,low-power-scan-flush stepping B,\
-		$(call scan_netlist_run,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_DFT)/flush_b) && \
-		$(call scan_flush_run,$(LOW_POWER_DFT)/flush_b/netlist.v,$(LOW_POWER_DFT)/flush_b),\
-		$(LOW_POWER_DFT)/flush_b/scan_flush.log,^SCAN FLUSH PASS)
+	$(call scan_flush_check,low-power-scan-flush base,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_DFT)/flush)
+	$(call scan_flush_check,low-power-scan-flush stepping B,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_DFT)/flush_b)
 
 low-power-targets: private RESULTS := $(LOW_POWER_FLOW)/orfs/results/sky130hd/$(TOP)/base
 low-power-targets: private BUILD := $(LOW_POWER_FLOW)
