@@ -12,10 +12,12 @@ controls to the north. The behaviour at the ports and registers is given in
 the hit concentrator interface specification, and the design behind it in
 the hit concentrator plan.
 
-The figures in these notes come from the whole sign-off of each release 1.1
-revision, made on the layouts that ``make signoff`` builds, which the run
-records in ``runs/`` describe (records Release 1.1 functional ECO and
-Release 1.1 sign-off). Release 1.0's own figures stand in its records.
+The figures in these notes come from the whole sign-off of each release 1.2
+revision, made on the layouts that ``make signoff`` builds (record Release
+1.2 layouts and sign-off in ``runs/``), where they differ from release 1.1.
+Figures that release 1.2 leaves as they were, such as the pins, are release
+1.1's (records Release 1.1 functional ECO and Release 1.1 sign-off), and
+release 1.0's own figures stand in its records.
 
 Figures that rest on the SRAM's typical-only view are estimates. This holds
 for the power and IR drop figures, and for every timing arc through an SRAM,
@@ -23,17 +25,46 @@ because the SRAM's delays at the slow and fast corners are its typical
 delays derated by 10%.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function with clock gates on
+its enable registers. It draws less power and keeps release 1.1's die,
+core, pins, pin order, pin layers, SRAM places, supply pins and grid, so
+you change nothing at the pins to take it in place of release 1.1. The
+function, the registers and the frame format are release 1.1's.
+
+What changes for you is timing and test:
+
+* The clock trees are new. On ``core_clk`` the mean arrival at the flops is
+  4.064 ns at ss_100C_1v60 (release 1.1: 3.369 ns), so every budget that
+  you shift by the block's latency (section Port budgets) takes the new
+  figure, and you time the chip with release 1.2's hand-off views, not
+  release 1.1's.
+* The 673 inferred gates open while the chains shift, through
+  ``scan_enable``. In capture (``scan_mode`` at 1, ``scan_enable`` at 0)
+  each gated register loads only when its functional enable is true, so
+  your test patterns must come from the release 1.2 netlist.
+
+==============================  ==============  ==============
+Power at the workload           84.0 MHz        87.5 MHz
+==============================  ==============  ==============
+Release 1.0                     158.8 mW        162.3 mW
+Release 1.1                     159.3 mW        162.8 mW
+Release 1.2                     108.6 mW        109.9 mW
+==============================  ==============  ==============
+
 Revisions and hand-off views
 ----------------------------
 
-Two revisions are delivered in release 1.1. They share the function, the
+Two revisions are delivered in release 1.2. They share the function, the
 floorplan, the SRAM placement, the pins, the power grid and the clock tree,
-so one chip floorplan serves both. The base is the routed release 1.0 base
-after the functional ECO of the frame queue fix, which touched 828 of its
-88,421 instances (0.936%). Stepping B is that base after a timing ECO round
-of cell resizing and buffer insertion, which may touch at most 3% of its
-instances, and its frozen check compares logic, pins, outline, placement and
-clock tree with the base.
+so one chip floorplan serves both, and it is release 1.1's. The base is a
+new layout of release 1.1's function with inferred clock gates. Stepping B
+is that base after a timing ECO round of cell resizing and buffer
+insertion, which may touch at most 3% of its instances, and its frozen
+check compares logic, pins, outline, placement and clock tree with the
+base.
 
 .. list-table::
    :header-rows: 1
@@ -52,23 +83,26 @@ clock tree with the base.
      - 60, the reset value
      - 63, written by software after each ``core_rst_n``
    * - Built by
-     - ``make queue-fix-final``
-     - ``make queue-fix-stepping-b``
+     - ``make low-power-final``
+     - ``make low-power-stepping-b``
    * - Layout
-     - ``build/queue_fix/eco/final.*``
-     - ``build/queue_fix/stepping_b/final.*``
+     - ``build/low_power/flow/final.*``
+     - ``build/low_power/stepping_b/final.*``
    * - Hand-off views
-     - ``build/handoff/queue_fix``
-     - ``build/handoff/queue_fix_stepping_b``
-   * - Instances touched
-     - 828 of release 1.0's 88,421
-     - 2 of the base's 89,219
+     - ``build/handoff/low_power``
+     - ``build/handoff/low_power_stepping_b``
+   * - Instances
+     - 79,594, a new layout
+     - 10 of the base's touched
    * - Setup slack at ss
-     - +0.539 ns
-     - +0.238 ns
+     - +0.801 ns
+     - +0.325 ns
    * - Hold slack at ff
-     - +0.101 ns
-     - +0.101 ns
+     - +0.083 ns
+     - +0.090 ns
+   * - Power at the workload
+     - 108.6 mW
+     - 109.9 mW
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -166,11 +200,12 @@ Clock                     Period (ns)  Frequency  Setup        Hold
 registers, ``exp_clk`` the link capture and window timer, and ``fabric_clk``
 the AHB-Lite slave. The clock trees were built for 0.15 ns slew at the
 slow corner, and the sign-off holds every clock pin to 150 ps at the typical
-corner, where the release base reaches 117.9 ps. In the release sign-off of
-the base, ``core_clk`` had 0.494 ns skew and 3.345 ns mean latency at
-ss_100C_1v60, and its port registers 0.125 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
+corner, where the release 1.2 base reaches 106.0 ps. In its sign-off
+``core_clk`` had 4.064 ns mean latency at ss_100C_1v60, and its port
+registers 0.132 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
 the ring buffer logic of each link, which also clocks its SRAM, and on the
-framer.
+framer, and in release 1.2 in front of 9,393 further flops with enables
+(673 gates, 672 on ``core_clk`` and one on ``fabric_clk``).
 
 
 Time sync
@@ -222,13 +257,13 @@ Port budgets
 The budgets of both modes are set in ``constraints/common.sdc``. The
 sign-off checks them against the ``[[timing.port]]`` entries of the locked
 limits (``signoff/hit_concentrator.limits.toml``) and of the configurations
-``signoff/hit_concentrator.toml`` and
-``signoff/hit_concentrator_stepping_b.toml``. A budget is the delay outside
+of each release, in release 1.2 ``signoff/hit_concentrator_low_power.toml``
+and ``signoff/hit_concentrator_stepping_b_low_power.toml``. A budget is the delay outside
 the block, counted from the clock edge as it arrives at the block's
 registers (the mean arrival of its tree) rather than at the clock pin. At
 chip level every budget is therefore shifted by the block's own clock
-latency, which was 3.345 ns on ``core_clk`` at ss_100C_1v60 in the release
-sign-off of the base. The netlist with its SPEF and the Liberty views of
+latency, which is 4.064 ns on ``core_clk`` at ss_100C_1v60 in the release
+1.2 base's sign-off (3.345 ns in the release 1.0 base's). The netlist with its SPEF and the Liberty views of
 ``make handoff`` include the latency. The SDC of the hand-off views gives
 the budgets from the clock edge at the port, so if you time the block flat
 with that SDC, shift its port delays by the latency first (the hand-off
@@ -345,7 +380,7 @@ met4 and met5   ring        1.6 um     one per   2.0 um from the SRAM inside
 Power and IR drop
 -----------------
 
-The sign-off of each release 1.1 revision measured power and static IR drop at
+The sign-off of each release 1.2 revision measured power and static IR drop at
 the typical corner with the activity of the testbench's workload run, in
 which every link is loaded beyond the slot count. Each SRAM is taken at
 5 mW with both ports active in addition to its Liberty power, so these
@@ -356,10 +391,13 @@ chip's grid up to those pins adds to it.
 ==============================  ================  ================
 Figure (estimate)               Base              Stepping B
 ==============================  ================  ================
-Power at the workload           159.3 mW          162.8 mW
+Power at the workload           108.6 mW          109.9 mW
 Of which the eight SRAMs        52.0 mW           52.1 mW
-Static IR drop, worst rail      0.38% (6.80 mV)   0.38% (6.91 mV)
+Static IR drop, worst rail      0.32% (5.73 mV)   0.32% (5.78 mV)
 ==============================  ================  ================
+
+Release 1.1 drew 159.3 mW (base) and 162.8 mW (stepping B) on the same
+workload, and release 1.0 158.8 mW and 162.3 mW (section Release 1.2).
 
 
 Scan test
@@ -370,35 +408,38 @@ no chain crosses a clock. The chains are stitched by location after global
 placement. Each runs down one strip of the die and back, so both of its
 ends lie by the scan pins on the north edge. The SRAMs are outside the
 chains, and the block holds no memory self-test. The chain lengths below
-are those of release 1.1, whose scan flush shifted a pattern through every
-chain of both routed netlists (``make queue-fix-scan-flush``). Release 1.1
-adds 72 ``core_clk`` flops and stitches them all into chain 2 at the merge,
-which has 2,751 flops in release 1.0 (hit concentrator plan, section Release
-1.1 layouts).
+are those of release 1.2, whose scan flush shifted a pattern through every
+chain of both routed netlists, through the gated clocks
+(``make low-power-scan-flush``). Release 1.2 stitches its chains anew, so
+its core clock chains are even, where release 1.1 had 2,751 or 2,752 flops
+in each and 2,823 in chain 2.
 
 =======  ==============  ====================  ==============================
 Chain    Clock           Flops                 Ports
 =======  ==============  ====================  ==============================
-0 to 5   ``core_clk``    2,751 or 2,752 each,  ``scan_in[5:0]``,
-                         chain 2 2,823         ``scan_out[5:0]``
+0 to 5   ``core_clk``    2,763 each, chain 5   ``scan_in[5:0]``,
+                         2,764                 ``scan_out[5:0]``
 6        ``exp_clk``     2,479                 ``scan_in[6]``, ``scan_out[6]``
 7        ``fabric_clk``  89                    ``scan_in[7]``, ``scan_out[7]``
 =======  ==============  ====================  ==============================
 
 To shift, you set ``scan_mode`` and ``scan_enable`` to 1, hold every reset
 at 1, and run each clock at 50 ns (20 MHz) or slower. ``scan_mode`` bypasses
-the reset synchronizers and opens every clock gate through its test enable.
+the reset synchronizers and opens the gates of the ring buffers and the
+framer through their test enable, and ``scan_enable`` opens release 1.2's
+inferred gates.
 In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
 
 
 Open items
 ----------
 
-Both revisions of release 1.1 are signed off (SIGNOFF PASS). The items
-below stand in ``signoff/pending`` or in the README.
+Both revisions of release 1.2 are signed off (SIGNOFF PASS), as are those
+of releases 1.1 and 1.0. The items below stand in ``signoff/pending`` or in
+the README.
 
-* Global routing ends 41 tracks over the router's adjusted capacity, a few
-  tracks at a time near the SRAM corners. Every such gcell edge still has
+* Global routing of release 1.2 ends 33 tracks over the router's adjusted
+  capacity (releases 1.0 and 1.1: 41), a few tracks at a time. Every such gcell edge still has
   free tracks and detailed routing is clean, so nothing of it reaches the
   views.
 * The power and IR drop figures and every timing arc through an SRAM rest

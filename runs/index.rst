@@ -170,3 +170,31 @@ with no violation in every routed run.
      - 41 (release 1.0 base)
      - 0
      - 1,070,021 and 1,070,026 um2; 828 and 2 instances touched
+   * - ``low_power_release.rst`` (release 1.2 layouts 1 to 7, each from
+       the floorplan)
+     - c4638db to 0720d50, steps described in the record
+     - GDS, timing groups of the sign-off
+     - +0.41 to +1.23 (flow, at 11.904)
+     - 0
+     - +0.10 to +0.14 (flow)
+     - 48 to 1,206
+     - 0
+     - 64,540 to 64,980 cells
+   * - ``low_power_release.rst`` (release 1.2 base, whole sign-off)
+     - 0720d50
+     - GDS, whole sign-off, SIGNOFF PASS (31 checks)
+     - +0.801
+     - 0
+     - +0.083
+     - 33
+     - 0
+     - 980,884 um2, 108.6 mW
+   * - ``low_power_release.rst`` (release 1.2 stepping B, whole sign-off)
+     - 0720d50
+     - stepping B GDS, whole sign-off, SIGNOFF PASS (31 checks)
+     - +0.325
+     - 0
+     - +0.090
+     - routing kept
+     - 0
+     - 10 instances touched, 109.9 mW

@@ -63,6 +63,22 @@ hit_concentrator_stepping_b,setup_slack_ns,0.439887
 hit_concentrator_stepping_b,synth_cells,71824
 hit_concentrator_stepping_b,timed_endpoints,95260
 hit_concentrator_stepping_b,wire_length_um,6.1289e+06
+hit_concentrator_stepping_b_low_power,bench_frame_hits,63
+hit_concentrator_stepping_b_low_power,bench_load_end_ns,19906
+hit_concentrator_stepping_b_low_power,bench_load_start_ns,4787
+hit_concentrator_stepping_b_low_power,cell_area_um2,980910
+hit_concentrator_stepping_b_low_power,core_area_um2,5.01886e+06
+hit_concentrator_stepping_b_low_power,die_area_um2,5.11645e+06
+hit_concentrator_stepping_b_low_power,excepted_endpoints,1614
+hit_concentrator_stepping_b_low_power,exceptions,15
+hit_concentrator_stepping_b_low_power,hold_slack_ns,0.090178
+hit_concentrator_stepping_b_low_power,max_delays_ns,10
+hit_concentrator_stepping_b_low_power,period_ns,11.428
+hit_concentrator_stepping_b_low_power,power_mw,109.94
+hit_concentrator_stepping_b_low_power,setup_slack_ns,0.324759
+hit_concentrator_stepping_b_low_power,synth_cells,64972
+hit_concentrator_stepping_b_low_power,timed_endpoints,89496
+hit_concentrator_stepping_b_low_power,wire_length_um,5.65717e+06
 hit_concentrator_stepping_b_queue_fix,bench_frame_hits,63
 hit_concentrator_stepping_b_queue_fix,bench_load_end_ns,19906
 hit_concentrator_stepping_b_queue_fix,bench_load_start_ns,4787
