@@ -297,8 +297,9 @@ that covers each. Sign-off checks are named by their group.
        stepping B's clock, gate enables included. The round then starts at
        a positive slack.
      - fixed
-     - ``slack`` of both release 1.2 configurations (the gates' setup
-       checks at ss), the stepping B round's start figures
+     - ``slack`` of both release 1.2 configurations (worst enable setup
+       +1.668 ns at 11.904 ns and +1.192 ns at 11.428 ns, from
+       ``scripts/gate_slacks.py``), the stepping B round's start figures
    * - P2
      - The flow sizes the die from the netlist at 48%, so a smaller
        netlist moves the die and every pin. A fixed die instead drops the
@@ -340,15 +341,16 @@ that covers each. Sign-off checks are named by their group.
      - Hold in shift mode is left to the sign-off at ff; a miss there
        would need hold repair in shift mode.
      - checked
-     - ``slack`` (shift mode, ff_n40C_1v95); ``make low-power-scan-flush``
-       shifts every chain but without delays
+     - ``slack`` (shift mode, ff_n40C_1v95: +0.083 ns, the same hit input
+       path as in func); ``make low-power-scan-flush`` shifts every chain
+       but without delays
    * - P6
      - Hold at a gate's enable: a launch on a free branch can reach a gate
        that stands only a level up while its latch is open.
      - moderate
      - The gates' hold checks are timed with every other endpoint.
      - checked
-     - ``slack`` (func mode, ff_n40C_1v95)
+     - ``slack`` (func mode, ff_n40C_1v95: worst enable hold +0.380 ns)
    * - P7
      - The proofs hold ``scan_enable`` at 0, and the scan flush drives
        ``scan_mode`` and ``scan_enable`` together, so neither sees a test
@@ -369,7 +371,7 @@ that covers each. Sign-off checks are named by their group.
      - None needed: the sign-off simulates the final netlist on the
        workload and annotates every pin.
      - no fault
-     - ``power`` (annotated item)
+     - ``power`` (annotated: 100% of 315,455 pins)
    * - P9
      - Nothing keeps gates off ``exp_clk`` and ``fabric_clk``: the hit FIFO
        words and the AHB-Lite fields could be gated, with their own tree and
