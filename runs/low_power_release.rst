@@ -221,7 +221,13 @@ Its frozen check held logic, pins, pin order, outline, placement and clock
 tree to the release 1.2 base, with 5 cells added and 5 resized, and the
 same two faults were caught.
 
-``signoff run --release`` was started on both revisions after the record.
+``signoff run --release`` on the base, with 4 threads after the record,
+gave SIGNOFF PASS with 32 checks, its recorded figures matched
+(``runs/excerpts/release_low_power.txt``). The same run on stepping B was
+started beside it. With both side by side the machine reached 44.2 GB of
+its 47 GB, so stepping B's run was stopped after 9 checks had passed
+(lock, design, size, structure, equiv, placement, crossings, antenna,
+frozen), and it is open.
 
 Timing
 ------
