@@ -182,7 +182,8 @@ with no violation in every routed run.
      - 64,540 to 64,980 cells
    * - ``low_power_release.rst`` (release 1.2 base, whole sign-off)
      - 0720d50
-     - GDS, whole sign-off, SIGNOFF PASS (31 checks)
+     - GDS, whole sign-off, SIGNOFF PASS (31 checks); release bars
+       PASS (32 checks)
      - +0.801
      - 0
      - +0.083
@@ -191,7 +192,8 @@ with no violation in every routed run.
      - 980,884 um2, 108.6 mW
    * - ``low_power_release.rst`` (release 1.2 stepping B, whole sign-off)
      - 0720d50
-     - stepping B GDS, whole sign-off, SIGNOFF PASS (31 checks)
+     - stepping B GDS, whole sign-off, SIGNOFF PASS (31 checks); release
+       bars PASS (32 checks, run at b61a92c)
      - +0.325
      - 0
      - +0.090

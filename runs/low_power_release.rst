@@ -224,10 +224,19 @@ same two faults were caught.
 ``signoff run --release`` on the base, with 4 threads after the record,
 gave SIGNOFF PASS with 32 checks, its recorded figures matched
 (``runs/excerpts/release_low_power.txt``). The same run on stepping B was
-started beside it. With both side by side the machine reached 44.2 GB of
-its 47 GB, so stepping B's run was stopped after 9 checks had passed
-(lock, design, size, structure, equiv, placement, crossings, antenna,
-frozen), and it is open.
+first started beside it; with both side by side the machine reached 44.2 GB
+of its 47 GB, so it was stopped after 9 checks had passed. Run again alone
+with 7 threads, from the same layout and at commit b61a92c, it gave SIGNOFF
+PASS with 32 checks in 72 minutes, its recorded figures matched
+(``runs/excerpts/release_stepping_b_low_power.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 997 s
+   PASS  faults       2 of 2 items passed, 1124 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_frame_hits=63 ... power_mw=109.94 period_ns=11.428 setup_slack_ns=0.32476 hold_slack_ns=0.090178 ...
+   SIGNOFF PASS hit_concentrator_stepping_b_low_power: 32 passed; not applicable: rebuilt, levels
 
 Timing
 ------
