@@ -756,11 +756,12 @@ low-power-stepping-b: low-power-final
 
 # The project's own checks on the release 1.2 layouts: equivalence with the
 # patched sources (the inferred gates standing for their enables), scan
-# flush through the gated clocks, the targets and the touch count
+# flush through the gated clocks, the capture test of the gates' enables,
+# the targets and the touch count
 LOW_POWER_DFT := $(LOW_POWER)/dft
 
 .PHONY: low-power-checks low-power-ci-flow low-power-equiv low-power-scan-flush low-power-targets low-power-touch
-low-power-checks: low-power-ci-flow low-power-equiv low-power-scan-flush queue-fix-xcheck low-power-targets
+low-power-checks: low-power-ci-flow low-power-equiv low-power-scan-flush low-power-capture queue-fix-xcheck low-power-targets
 
 # Constraints, floorplan and scan settings of the placed release 1.2 design
 low-power-ci-flow: queue-fix-src place
@@ -784,6 +785,45 @@ low-power-targets:
 	$(call dft_check,low-power-targets,\
 		FIXED_DIE=2770.32x1846.88 $(call targets_run,$(LOW_POWER_FLOW)/final.odb),\
 		$(LOW_POWER_DFT)/targets/targets.log,^check_targets: PASS)
+
+# Capture-mode test of every clock gate's enable (scripts/capture_enables.py):
+# each enable stuck at 0 and at 1 must be detected by a capture pattern or
+# proven unable to change a flop. The RTL's own gates (ring buffers and
+# framer, release 1.0's design) take scan_mode as their test enable, so
+# they are open at every capture edge; they are allowed by name and
+# counted, and every other gate held open fails.
+CAPTURE_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CAPTURE_HELD_OPEN := *.u_clock_gate.u_cell
+capture_enables_run = python3 scripts/capture_enables.py $(CAPTURE_LIBERTY) $(1) \
+	--macro-liberty $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib --jobs 4 \
+	--held-open-allowed '$(CAPTURE_HELD_OPEN)' --report $(2)
+
+# $(call capture_enables_check,NAME,DATABASE,FOLDER)
+define capture_enables_check
+	$(call dft_check,$(1),\
+		$(call scan_netlist_run,$(2),$(3)) && \
+		$(call capture_enables_run,$(3)/netlist.v,$(3)/gates.txt),\
+		$(3)/capture.log,^capture_enables: PASS)
+endef
+
+.PHONY: low-power-capture low-power-capture-placed low-power-capture-selftest
+low-power-capture:
+	$(call capture_enables_check,low-power-capture base,$(LOW_POWER_FLOW)/final.odb,$(LOW_POWER_DFT)/capture)
+	$(call capture_enables_check,low-power-capture stepping B,$(LOW_POWER_STEPPING_B)/final.odb,$(LOW_POWER_DFT)/capture_b)
+
+# The same on the placed release 1.2 design, and its self-test: one
+# inferred gate's test enable moved to scan_mode must fail
+LOW_POWER_PLACED := $(LOW_POWER_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_place.odb
+low-power-capture-placed: low-power-place
+	$(call capture_enables_check,low-power-capture placed,$(LOW_POWER_PLACED),$(LOW_POWER_DFT)/capture_placed)
+
+low-power-capture-selftest: low-power-place
+	$(call dft_expect_failure,low-power-capture-selftest,\
+		$(call scan_netlist_run,$(LOW_POWER_PLACED),$(LOW_POWER_DFT)/capture_case) && \
+		python3 tests/cases/capture/test_enable_on_scan_mode.py $(LOW_POWER_DFT)/capture_case/netlist.v \
+			$(LOW_POWER_DFT)/capture_case/spoiled.v && \
+		$(call capture_enables_run,$(LOW_POWER_DFT)/capture_case/spoiled.v,$(LOW_POWER_DFT)/capture_case/gates.txt),\
+		$(LOW_POWER_DFT)/capture_case/capture.log,^capture_enables: held open in capture at)
 
 # Instances that stepping B of release 1.2 touched in its base, at most 3%
 low-power-touch:

@@ -37,6 +37,11 @@ step flow_selftest make check-selftest
 step equivalence make equiv
 step equivalence_selftest make equiv-selftest
 
+# Capture test of the clock gates' enables on the placed release 1.2
+# design, and its self-test
+step capture_enables make low-power-capture-placed
+step capture_enables_selftest make low-power-capture-selftest
+
 # Stepping B touch count on its spoiled inputs
 step touch_selftest make touch-selftest
 
