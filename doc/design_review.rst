@@ -360,10 +360,22 @@ that covers each. Sign-off checks are named by their group.
      - The flow checks hold every gate's test enable to ``scan_enable`` or
        ``scan_mode`` through buffers and inverter pairs (733 gates), with a
        self-test that ties one low. The plan states which control opens
-       which gates. Capture is not checked: there is no ATPG run.
-     - fixed, capture open
+       which gates. A capture test of every gate's enable (scan state and
+       inputs free, ``scan_enable`` 0, ``scan_mode`` 1, one capture edge,
+       each question to an SMT solver over the enable's cone and the next
+       state of the flops behind the gate) finds both stuck-at faults of
+       1,266 of the 1,346 inferred gates' enables detected and the other 80
+       redundant: the event counters' gates stuck open, whose counters hold
+       without them, so no logic test can find them (they would cost power
+       only). The RTL's own nine gates (ring buffers and framer) take
+       ``scan_mode`` and stand open at every capture edge, so their enables
+       are not tested in capture; they are allowed by name and listed open.
+       No ATPG of the rest of the logic was run.
+     - fixed; the RTL gates' enables untested in capture
      - ``make low-power-ci-flow``, ``make check-selftest``
-       (``tied_gate_test_enable``)
+       (``tied_gate_test_enable``), ``make low-power-capture`` on both 1.2
+       layouts, ``make low-power-capture-selftest`` (one inferred gate's
+       test enable on ``scan_mode`` fails)
    * - P8
      - Power from RTL activity would leave the inferred gates' clock nets
        unannotated or at the full clock rate.

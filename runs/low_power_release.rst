@@ -238,6 +238,37 @@ PASS with 32 checks in 72 minutes, its recorded figures matched
    figures: bench_frame_hits=63 ... power_mw=109.94 period_ns=11.428 setup_slack_ns=0.32476 hold_slack_ns=0.090178 ...
    SIGNOFF PASS hit_concentrator_stepping_b_low_power: 32 passed; not applicable: rebuilt, levels
 
+Capture test of the clock gates
+-------------------------------
+
+``make low-power-capture`` (``scripts/capture_enables.py`` with z3 4.13.3)
+took each 1.2 layout's netlist and asked, for every clock gate, whether a
+scan pattern finds its enable stuck at 0 and stuck at 1: flops loaded by
+the chains and inputs free, ``scan_enable`` 0 and ``scan_mode`` 1, one
+capture edge, and some flop behind the gate that would capture a value
+other than its own. Both layouts, as built at commit 0720d50, gave the
+same answer in about 15 seconds each (``build/low_power/dft/capture``
+and ``capture_b``, ``gates.txt`` one line a gate):
+
+.. code-block:: text
+
+   capture_enables: 682 clock gates, 13600 flops and 16 other clock loads behind them
+   capture_enables: 9 gates held open in capture by their test enable, their 18 enable faults not testable: 9 allowed (*.u_clock_gate.u_cell), 0 not
+   capture_enables: 673 gates tested, 1266 of 1346 enable stuck-at faults detected, 80 redundant (no capture state makes them change a flop), 0 undecided
+   capture_enables: redundant stuck at 1 (gate open): 80 gates of 16 flops, first \clockgate$_572
+   capture_enables: PASS
+
+The 80 redundant faults are the event counters' gates stuck open: a counter
+loads on a clear or a count (hit concentrator interface specification,
+section Registers), and otherwise its next state is its own value, so a
+gate that never shuts changes nothing a test can see and costs only power.
+The nine gates held open are the RTL's own (the ring buffers' and the
+framer's), whose test enable is ``scan_mode``; their enables go untested in
+capture, which stands open in the README. The 16 other clock loads are the
+SRAM clock pins behind the ring buffers' gates. The self-test moves one
+inferred gate's test enable to ``scan_mode`` in the placed netlist, and the
+check then names it and fails.
+
 Timing
 ------
 
