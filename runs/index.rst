@@ -200,3 +200,15 @@ with no violation in every routed run.
      - routing kept
      - 0
      - 10 instances touched, 109.9 mW
+   * - ``low_power_release.rst`` (release 1.2 base and stepping B, make
+       signoff in a fresh clone)
+     - 453b4c8
+     - whole sign-off of both from an empty build folder: base PASS (31
+       checks), stepping B PASS (31 checks); databases byte for byte those
+       of the checkout's build
+     - +0.801, +0.325
+     - 0
+     - +0.083, +0.090
+     - 33
+     - 0
+     - 980,884 and 980,910 um2; 108.6 and 109.9 mW

@@ -238,6 +238,41 @@ PASS with 32 checks in 72 minutes, its recorded figures matched
    figures: bench_frame_hits=63 ... power_mw=109.94 period_ns=11.428 setup_slack_ns=0.32476 hold_slack_ns=0.090178 ...
    SIGNOFF PASS hit_concentrator_stepping_b_low_power: 32 passed; not applicable: rebuilt, levels
 
+A fresh clone of commit 453b4c8, with an empty build folder and an empty
+HOME, then ran one ``make signoff`` (no ``--record``, so the record check
+compared its figures with ``runs/signoff.csv``) from start to end in
+11,135 s, exit 0 (``runs/excerpts/clean_signoff_low_power.txt``). It
+built release 1.0's base and release 1.1's fixed base, which release 1.2
+takes its patched sources and pin places from, then release 1.2 and its
+stepping B round, passed the touch count (10 instances) and the own checks
+(flow and floorplan checks, equivalence of both layouts, scan flush of
+both, capture test of both, four-state outputs, targets), and ran the two
+whole sign-offs one after the other:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 1023 s
+   PASS  slack        42 of 42 items passed, 3092 s
+   PASS  faults       2 of 2 items passed, 1357 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hit_concentrator_low_power: 31 passed; not applicable: lock, rebuilt, levels
+   PASS  frozen       6 of 6 items passed, 1109 s
+   PASS  slack        42 of 42 items passed, 2310 s
+   PASS  faults       2 of 2 items passed, 1190 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hit_concentrator_stepping_b_low_power: 31 passed; not applicable: lock, rebuilt, levels
+
+The lock check is not applicable in a clone that has no copy of the lock
+beside it; ``signoff run --only lock`` in the checkout at the same commit
+passed for both configurations. The base's run took 87 minutes (65 in
+the recorded run; for its first 40 minutes the checkout's build and the
+clone's release 1.1 checks ran beside it) and stepping B's 85 (77), both
+with 7 threads. ``make queue-fix-stepping-b`` in the clone and
+``make compare-builds`` against a checkout of the same commit built from
+an empty build folder then found all 15 compared files the same: release
+1.0's DEF, database and GDS, release 1.1's netlist and both its layouts,
+and release 1.2's netlist and both its layouts (GDS header dates aside).
+
 Capture test of the clock gates
 -------------------------------
 
