@@ -212,3 +212,14 @@ with no violation in every routed run.
      - 33
      - 0
      - 980,884 and 980,910 um2; 108.6 and 109.9 mW
+   * - ``queue_fix_release.rst`` (release 1.1 base, whole sign-off again
+       in the fresh clone)
+     - 453b4c8
+     - whole sign-off: SIGNOFF PASS (31 checks), figures equal to the
+       record
+     - +0.539
+     - 0
+     - +0.101
+     - 41 (release 1.0 base)
+     - 0
+     - 1,070,021 um2, 159.3 mW

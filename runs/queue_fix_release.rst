@@ -80,6 +80,16 @@ them the frozen check against the fixed base (no change of logic, pins,
 outline, placement or clock tree), the goals (63 hits a frame, 11.428 ns)
 and the fault, which ``sync_sweep`` catches.
 
+After release 1.2 had landed, the release 1.1 base's whole sign-off was run
+again in a fresh clone of commit 453b4c8 (``make queue-fix-signoff-base``,
+run alone with 7 threads, 86 minutes), after ``make signoff`` there had
+rebuilt release 1.1 from an empty build folder and its own checks had
+passed: SIGNOFF PASS with 31 checks, figures equal to the record (setup
++0.539 ns, hold +0.101 ns, 159.3 mW), the lock check not applicable in the
+clone and passing in the checkout (``runs/excerpts/clean_signoff_low_power.txt``).
+Release 1.1's stepping B was not signed off again; its build in that clone
+is byte for byte the signed-off one (``make compare-builds``).
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
