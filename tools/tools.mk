@@ -38,7 +38,7 @@ view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_init
 # The sign-off's checker judges each round, since the router's own check
 # passed a net that sign-off fails.
 ANTENNA_CHECKER := openroad
-antenna_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LEF=$(SRAM_LEF) \
+antenna_repair_run = DATABASE=$(1) OUTPUT_DIR=$(2) SRAM_LEF=$(SRAM_LEF) ANTENNA_ESCALATE=$(ANTENNA_ESCALATE) \
 	ANTENNA_CHECK="$(ANTENNA_CHECKER) -threads $(THREADS) -no_init -no_splash -exit" \
 	$(pnr_run) flow/antenna_repair.tcl
 
