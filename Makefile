@@ -382,11 +382,18 @@ signoff-timing: final
 # Whole sign-offs with the flow's own checks (SIGNOFF_ARGS=--record writes
 # each run's figures to runs/signoff.csv). Every step runs, and the target
 # fails at the end if any of them failed.
+# Release 1.3: the compact layout, stepping B on it, the touch count, the
+# project's own checks and both whole sign-offs
+signoff:
+	$(call release_signoff,$(COMPACT),compact-stepping-b compact-touch compact-checks,\
+		compact-signoff-base compact-signoff-stepping-b)
+
 # Release 1.2: the new layout with clock gates, stepping B on it, the touch
 # count, the project's own checks and both whole sign-offs. The frozen
 # table holds its pins and outline to release 1.1's base, which is built
 # first.
-signoff:
+.PHONY: signoff-release-1.2
+signoff-release-1.2:
 	$(call release_signoff,$(LOW_POWER),queue-fix-final low-power-stepping-b low-power-touch low-power-checks,\
 		low-power-signoff-base low-power-signoff-stepping-b)
 
@@ -839,3 +846,104 @@ low-power-picture: low-power-final
 
 low-power-congestion-map: queue-fix-src place
 	$(LOW_POWER_MAKE) congestion-map
+
+# Release 1.3, the compact derivative: release 1.2's sources and synthesis
+# in a new layout on a die within its goal, the pins in release 1.2's order
+# on each edge. It needs neither release 1.0's nor release 1.1's layouts.
+COMPACT := build/compact
+COMPACT_FLOW ?= $(COMPACT)/flow
+COMPACT_DIE_GOAL := 4348900
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_FLOW) RTL_FILES="$(QUEUE_FIX_RTL)" \
+	FLOW_CONFIG=flow/compact/config.mk FLOW_EXTRA_FILES="$(wildcard flow/low_power/*) $(wildcard flow/compact/*)" $(LOW_POWER_GATES) \
+	FIXED_DIE_ENV="DIE_AREA_GOAL=$(COMPACT_DIE_GOAL) PIN_ORDER_TABLE=flow/compact/pin_order.txt" \
+	ANTENNA_ESCALATE=1
+
+COMPACT_STAGES := synth floorplan place cts grt final
+.PHONY: $(addprefix compact-,$(COMPACT_STAGES))
+$(addprefix compact-,$(COMPACT_STAGES)): compact-%: queue-fix-src
+	$(COMPACT_MAKE) $*
+
+# Stepping B of release 1.3: the timing round on the routed 1.3 base
+COMPACT_STEPPING_B := $(COMPACT)/stepping_b
+
+.PHONY: compact-stepping-b compact-touch
+compact-stepping-b: private STAMPS := $(COMPACT)/stamps
+compact-stepping-b: private SYNTH_NETLIST := $(COMPACT_FLOW)/synth/$(TOP).v
+compact-stepping-b: private SRAM_LIB := $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+compact-stepping-b: compact-final
+	$(call stepping_b_round_on,compact-stepping-b,$(COMPACT_FLOW)/final.odb,$(COMPACT_STEPPING_B),compact_stepping_b)
+
+# Instances that stepping B of release 1.3 touched in its base, at most 3%
+compact-touch:
+	tclsh scripts/count_touched.tcl $(COMPACT_FLOW)/final.def $(COMPACT_STEPPING_B)/final.def $(COMPACT_STEPPING_B)/touched.txt 3
+
+# The project's own checks on the release 1.3 layouts, as on release 1.2's
+COMPACT_DFT := $(COMPACT)/dft
+COMPACT_PLACED := $(COMPACT_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_place.odb
+
+.PHONY: compact-checks compact-ci-flow compact-equiv compact-scan-flush compact-capture compact-targets
+compact-checks: compact-ci-flow compact-equiv compact-scan-flush compact-capture queue-fix-xcheck compact-targets
+
+compact-ci-flow: queue-fix-src
+	$(COMPACT_MAKE) ci-flow
+
+compact-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
+compact-equiv: private EQUIV_CLOCK_GATES := as_enables
+compact-equiv: private SRAM_LIB := $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+compact-equiv:
+	$(call equiv_run,$(COMPACT_FLOW)/final.odb,$(COMPACT)/equiv)
+	$(call equiv_run,$(COMPACT_STEPPING_B)/final.odb,$(COMPACT_STEPPING_B)/equiv)
+
+compact-scan-flush:
+	$(call scan_flush_check,compact-scan-flush base,$(COMPACT_FLOW)/final.odb,$(COMPACT_DFT)/flush)
+	$(call scan_flush_check,compact-scan-flush stepping B,$(COMPACT_STEPPING_B)/final.odb,$(COMPACT_DFT)/flush_b)
+
+compact-capture: private LOW_POWER_FLOW := $(COMPACT_FLOW)
+compact-capture:
+	$(call capture_enables_check,compact-capture base,$(COMPACT_FLOW)/final.odb,$(COMPACT_DFT)/capture)
+	$(call capture_enables_check,compact-capture stepping B,$(COMPACT_STEPPING_B)/final.odb,$(COMPACT_DFT)/capture_b)
+
+compact-targets: private RESULTS := $(COMPACT_FLOW)/orfs/results/sky130hd/$(TOP)/base
+compact-targets: private BUILD := $(COMPACT_FLOW)
+compact-targets: private SRAM_LIB := $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+compact-targets:
+	$(call dft_check,compact-targets,\
+		DIE_AREA_GOAL=$(COMPACT_DIE_GOAL) $(call targets_run,$(COMPACT_FLOW)/final.odb),\
+		$(COMPACT_DFT)/targets/targets.log,^check_targets: PASS)
+
+# Capture test on the placed release 1.3 design, and its self-test
+.PHONY: compact-capture-placed compact-capture-selftest compact-early
+compact-capture-placed: private LOW_POWER_FLOW := $(COMPACT_FLOW)
+compact-capture-placed: compact-place
+	$(call capture_enables_check,compact-capture placed,$(COMPACT_PLACED),$(COMPACT_DFT)/capture_placed)
+
+compact-capture-selftest: private LOW_POWER_FLOW := $(COMPACT_FLOW)
+compact-capture-selftest: compact-place
+	$(call dft_expect_failure,compact-capture-selftest,\
+		$(call scan_netlist_run,$(COMPACT_PLACED),$(COMPACT_DFT)/capture_case) && \
+		python3 tests/cases/capture/test_enable_on_scan_mode.py $(COMPACT_DFT)/capture_case/netlist.v \
+			$(COMPACT_DFT)/capture_case/spoiled.v && \
+		$(call capture_enables_run,$(COMPACT_DFT)/capture_case/spoiled.v,$(COMPACT_DFT)/capture_case/gates.txt),\
+		$(COMPACT_DFT)/capture_case/capture.log,^capture_enables: held open in capture at)
+
+# Constraints and taps of the placed release 1.3 design
+compact-early: compact-place
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_FLOW)/placed.def --out build/signoff_early_compact
+
+# Pictures of release 1.3, and the routing demand by channel
+.PHONY: compact-picture compact-congestion-map compact-demand
+compact-picture: private SRAM_LEF := $(COMPACT_FLOW)/views/$(SRAM).lef
+compact-picture: compact-final
+	DEF=$(COMPACT_FLOW)/final.def IMAGE=$(COMPACT)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
+		$(view_run) scripts/picture.tcl
+
+compact-congestion-map: queue-fix-src
+	$(COMPACT_MAKE) congestion-map
+
+# Whole sign-offs of release 1.3
+.PHONY: compact-signoff-base compact-signoff-stepping-b
+compact-signoff-base:
+	$(call whole_signoff,$(TOP)_compact,$(COMPACT)/signoff_base.log)
+
+compact-signoff-stepping-b:
+	$(call whole_signoff,$(TOP)_stepping_b_compact,$(COMPACT)/signoff_stepping_b.log)

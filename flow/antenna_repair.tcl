@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set output $::env(OUTPUT_DIR)
 file mkdir $output
 set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set max_rounds 3
 
 # Ask the sign-off's checker (OpenROAD's check_antennas) about a DEF of the
@@ -70,6 +71,7 @@ source flow/pre_global_route.tcl
 set round 0
 set violations [find_violations $round]
 set diodes {}
+set buffers {}
 while {[llength $violations] > 0 && $round < $max_rounds} {
     incr round
 
@@ -77,21 +79,45 @@ while {[llength $violations] > 0 && $round < $max_rounds} {
     remove_fillers
     global_route -start_incremental
 
-    # Add a diode beside each violated pin
+    # Add a diode beside each violated pin. Where the layout asks for it, an
+    # SRAM pin that is still over after a round gets a buffer beside it, so
+    # that only a short stub reaches the pin, and a cell pin one more diode
+    # each round. The sign-off's checker gives no diode credit across a met4
+    # jumper, which a route into an SRAM pin through a gap can take.
+    set escalate [expr {[info exists ::env(ANTENNA_ESCALATE)] && $::env(ANTENNA_ESCALATE) eq "1"}]
     set nets {}
     foreach violation $violations {
         lassign $violation net_name pin_name
         set iterm [find_iterm $net_name $pin_name]
-        set name antenna_diode_[llength $diodes]
-        lappend diodes [place_diode $iterm $name]
         dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        if {$escalate && $round > 1 && [[[$iterm getInst] getMaster] isBlock]} {
+            set name antenna_buffer_[llength $buffers]
+            set buffer [odb::dbInst_create $::block $::buffer_master $name]
+            set near [place_diode $iterm ${name}_spot]
+            $buffer setLocation {*}[$near getLocation]
+            $buffer setPlacementStatus PLACED
+            odb::dbInst_destroy $near
+            set stub [odb::dbNet_create $::block ${name}_net]
+            [$buffer findITerm A] connect [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm X] connect $stub
+            lappend buffers $buffer
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            continue
+        }
+        set per_pin [expr {$escalate ? $round : 1}]
+        for {set count 0} {$count < $per_pin} {incr count} {
+            set name antenna_diode_[llength $diodes]
+            lappend diodes [place_diode $iterm $name]
+        }
     }
     global_connect
 
     # Legalize the diodes alone
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $diodes $inst] >= 0} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact [concat $diodes $buffers] $inst] >= 0} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -105,7 +131,7 @@ while {[llength $violations] > 0 && $round < $max_rounds} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "antenna_repair: round $round, [llength $diodes] diodes in all, wires of [dict size $nets] nets destroyed"
+    puts "antenna_repair: round $round, [llength $diodes] diodes and [llength $buffers] buffers in all, wires of [dict size $nets] nets destroyed"
     global_route -end_incremental
     detailed_route -output_drc $output/route_drc$round.rpt -verbose 1
     if {[file size $output/route_drc$round.rpt] > 0} {
@@ -126,4 +152,4 @@ if {$round > 0} {
     check_placement
     write_db $::env(DATABASE)
 }
-puts "antenna_repair: clean after $round rounds, [llength $diodes] diodes added"
+puts "antenna_repair: clean after $round rounds, [llength $diodes] diodes and [llength $buffers] buffers added"

@@ -52,7 +52,12 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     }
     set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-    if {[info exists ::env(FIXED_DIE)]} {
+    if {[info exists ::env(DIE_AREA_GOAL)]} {
+        # A revision sized to a die goal holds its die area instead
+        set die_area [expr {$die_width * $die_height}]
+        check [expr {$die_area <= $::env(DIE_AREA_GOAL)}] [format "die area %.0f um2 (at most %.0f um2)" $die_area $::env(DIE_AREA_GOAL)]
+        puts [format "check_floorplan: utilization %.2f %% with taps and SRAMs" $utilization]
+    } elseif {[info exists ::env(FIXED_DIE)]} {
         # A revision that keeps an earlier outline holds its die instead
         lassign [split $::env(FIXED_DIE) x] fixed_width fixed_height
         check [expr {abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001}] \
@@ -158,6 +163,32 @@ if {$stage eq "placed"} {
         if {!$ok} { lappend misplaced "$name ($where)" }
     }
     check [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}])"
+
+    # Order along each edge, against an earlier release's table
+    if {[info exists ::env(PIN_ORDER_TABLE)] && $::env(PIN_ORDER_TABLE) ne ""} {
+        set expected [dict create west {} south {} east {} north {}]
+        set channel [open $::env(PIN_ORDER_TABLE) r]
+        while {[gets $channel line] >= 0} {
+            set fields [regexp -inline -all {\S+} $line]
+            if {[lindex $fields 0] in {west south east north}} {
+                dict lappend expected [lindex $fields 0] [lindex $fields 1]
+            }
+        }
+        close $channel
+        foreach edge {west south east north} {
+            set found {}
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ne $edge} continue
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set along [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+                lappend found [list $along [string map {\\ ""} [$bterm getName]]]
+            }
+            set order [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+            set same [expr {$order eq [dict get $expected $edge]}]
+            check $same [format "%s edge: %d pins in the order of %s (%d there)" $edge [llength $order] \
+                [file tail $::env(PIN_ORDER_TABLE)] [llength [dict get $expected $edge]]]
+        }
+    }
 }
 
 # Scan chains: scan_in to scan_out through scan data pins

@@ -71,7 +71,15 @@ if {abs($floorplan_aspect - $aspect) > 1e-6} {
 }
 set utilization [expr {100.0 * $floorplan_area / $core_area}]
 puts [format "check_targets: floorplan %d instances, %.0f um2 over a core of %.0f um2" $floorplan_cells $floorplan_area $core_area]
-if {[info exists ::env(FIXED_DIE)]} {
+if {[info exists ::env(DIE_AREA_GOAL)]} {
+    # A revision sized to a die goal holds its die area instead
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
+    row "die area" [format "%.0f um2" $die_area] [format "at most %.0f um2" $::env(DIE_AREA_GOAL)] \
+        [expr {$die_area <= $::env(DIE_AREA_GOAL) ? "PASS" : "FAIL"}]
+    row "utilization at the floorplan" [format "%.2f %%" $utilization] "" PASS
+} elseif {[info exists ::env(FIXED_DIE)]} {
     # A revision that keeps an earlier outline holds its die instead
     lassign [split $::env(FIXED_DIE) x] fixed_width fixed_height
     set die [[ord::get_db_block] getDieArea]
