@@ -228,12 +228,23 @@ define handoff_views
 			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
 endef
 
-# Release 1.2's views by default, earlier releases' by name
-handoff: handoff-low-power handoff-low-power-stepping-b
+# Release 1.3's views by default, earlier releases' by name
+handoff: handoff-compact handoff-compact-stepping-b
+handoff-release-1.2: handoff-low-power handoff-low-power-stepping-b
 handoff-release-1.1: handoff-queue-fix handoff-queue-fix-stepping-b
 handoff-release-1.0: handoff-base handoff-stepping-b
 
-.PHONY: handoff-release-1.1 handoff-low-power handoff-low-power-stepping-b
+.PHONY: handoff-release-1.2 handoff-release-1.1 handoff-compact handoff-compact-stepping-b handoff-low-power handoff-low-power-stepping-b
+handoff-compact: private STAMPS := $(HANDOFF)/stamps
+handoff-compact: private SRAM_LIB = $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-compact: compact-final
+	$(call handoff_views,compact,$(COMPACT_FLOW),$(BASE_PERIOD))
+
+handoff-compact-stepping-b: private STAMPS := $(HANDOFF)/stamps
+handoff-compact-stepping-b: private SRAM_LIB = $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-compact-stepping-b: compact-stepping-b
+	$(call handoff_views,compact_stepping_b,$(COMPACT_STEPPING_B),$(STEPPING_B_PERIOD))
+
 handoff-low-power: private STAMPS := $(HANDOFF)/stamps
 handoff-low-power: private SRAM_LIB = $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 handoff-low-power: low-power-final
@@ -925,6 +936,29 @@ compact-capture-selftest: compact-place
 			$(COMPACT_DFT)/capture_case/spoiled.v && \
 		$(call capture_enables_run,$(COMPACT_DFT)/capture_case/spoiled.v,$(COMPACT_DFT)/capture_case/gates.txt),\
 		$(COMPACT_DFT)/capture_case/capture.log,^capture_enables: held open in capture at)
+
+# Equivalence of the globally placed release 1.3 netlist with the patched
+# sources, the inferred gates standing for their enables
+.PHONY: compact-equiv-placed compact-floorplan-selftest
+compact-equiv-placed: private RTL_FILES := $(QUEUE_FIX_RTL)
+compact-equiv-placed: private EQUIV_CLOCK_GATES := as_enables
+compact-equiv-placed: private SRAM_LIB := $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+compact-equiv-placed: compact-place
+	$(call equiv_run,$(COMPACT_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_3_place_gp.odb,$(COMPACT)/equiv_placed)
+
+# The floorplan check must fail on a die over its goal and on pins out of
+# release 1.2's order
+COMPACT_CHECK_CASE := $(COMPACT)/floorplan_case
+compact-floorplan-selftest: compact-place
+	$(call dft_expect_failure,compact-floorplan-selftest die,\
+		CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_FLOW)/floorplan.def SRAM_LEF=$(COMPACT_FLOW)/views/$(SRAM).lef \
+			FLOW_CONFIG=flow/compact/config.mk DIE_AREA_GOAL=4290000 $(pnr_run) scripts/check_floorplan.tcl,\
+		$(COMPACT_CHECK_CASE)/die.log,FAIL  die area)
+	$(call dft_expect_failure,compact-floorplan-selftest pins,\
+		python3 tests/cases/floorplan/swapped_pins.py flow/compact/pin_order.txt $(COMPACT_CHECK_CASE)/pin_order.txt && \
+		CHECK_STAGE=placed CHECK_DEF=$(COMPACT_FLOW)/global_place.def SRAM_LEF=$(COMPACT_FLOW)/views/$(SRAM).lef \
+			FLOW_CONFIG=flow/compact/config.mk DIE_AREA_GOAL=$(COMPACT_DIE_GOAL) PIN_ORDER_TABLE=$(COMPACT_CHECK_CASE)/pin_order.txt $(pnr_run) scripts/check_floorplan.tcl,\
+		$(COMPACT_CHECK_CASE)/pins.log,FAIL  north edge)
 
 # Constraints and taps of the placed release 1.3 design
 compact-early: compact-place

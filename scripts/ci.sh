@@ -25,28 +25,33 @@ step() {
     grep -E "^(PASS|FAIL|ERROR|OPEN|SKIP|N/A) |^SIGNOFF|FIGURE" build/ci/$name.log | head -40
 }
 
-# Function checks of the sign-off on release 1.2, release 1.1's patched sources
+# Function checks of the sign-off on release 1.3, release 1.1's patched sources
 step queue_fix_sources make queue-fix-src
-step signoff_function signoff run signoff/hit_concentrator_low_power.toml --only lock,design,bench,mutants,coverage
+step signoff_function signoff run signoff/hit_concentrator_compact.toml --only lock,design,bench,mutants,coverage
 
-# Flow through global placement, its checks and their self-tests
-step flow make ci-flow
+# Release 1.3 through placement with its floorplan, scan and constraint
+# checks, and the floorplan check's self-test
+step flow make compact-ci-flow
+step floorplan_selftest make compact-floorplan-selftest
+
+# Self-test of the flow checks on release 1.0's placed design
 step flow_selftest make check-selftest
 
-# Equivalence of the placed netlist with the RTL, and its self-test
-step equivalence make equiv
+# Equivalence of the placed release 1.3 netlist with the patched sources,
+# and the equivalence self-test on release 1.0's
+step equivalence make compact-equiv-placed
 step equivalence_selftest make equiv-selftest
 
-# Capture test of the clock gates' enables on the placed release 1.2
+# Capture test of the clock gates' enables on the placed release 1.3
 # design, and its self-test
-step capture_enables make low-power-capture-placed
-step capture_enables_selftest make low-power-capture-selftest
+step capture_enables make compact-capture-placed
+step capture_enables_selftest make compact-capture-selftest
 
 # Stepping B touch count on its spoiled inputs
 step touch_selftest make touch-selftest
 
-# Constraints and taps of the placed design
-step early make early
+# Constraints and taps of the placed release 1.3 design
+step early make compact-early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
