@@ -1738,6 +1738,280 @@ timing round of section Stepping B on the routed release 1.2 base, at most
 3% of its instances touched.
 
 
+Release 1.3 compact floorplan
+-----------------------------
+
+Release 1.3 is release 1.2's function and netlist (``rtl/`` with
+``eco/queue_fix.patch``, synthesized with the same inferred clock gates) on
+a die at least 15% under release 1.2's 5,116,417 um\ :sup:`2`, for a new
+chip top. Each pin keeps its edge and its place in release 1.2's order along
+that edge, but the outline and the pin coordinates change, so release 1.3 is
+not pin-compatible with release 1.2. Stepping B of release 1.3 is the timing
+round of section Stepping B on the routed 1.3 base.
+
+Outline
+~~~~~~~
+
+The die goal is 4,348,900 um\ :sup:`2`. The outline script takes a planned
+area of 4,300,000 um\ :sup:`2`, which leaves about 1% for rounding, and
+sizes the largest 1.5:1 die of whole rows and sites within it, with release
+1.0's margins of 22 sites and 4 rows to the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Die
+     - 2770.32 x 1846.88 um, 5,116,417 um\ :sup:`2`
+     - 2537.76 x 1691.84 um, 4,293,484 um\ :sup:`2` (16.1% less)
+   * - Core
+     - 2749.88 x 1825.12 um, 671 rows
+     - 2517.12 x 1670.08 um, 614 rows
+   * - Cells and SRAMs of the netlist over the core, before taps
+     - 45.2%
+     - 53.9%
+   * - Utilization with taps and SRAMs at the floorplan
+     - 46.3%
+     - 55.0%
+
+The netlist has 741,406 um\ :sup:`2` of cells and 1,525,700 um\ :sup:`2` of
+SRAMs. Taps, clock trees and repair added about 5 points in release 1.2
+(46.3% to 51.1%), so release 1.3 should end near 60%, against the 68% that
+routed clean on met1 to met4 in earlier blocks on this kit.
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+The SRAM rows keep their orientations and their pin edges 0.8 um inside a
+6.9 um gcell. The spare width of 598 um and height of 875 um are shared out
+by the routing demand that release 1.2's routed layout shows in each region
+(``scripts/channel_demand.py`` on its final DEF and the global router's last
+report). A region is cut every gcell across its length, and the wires that
+cross the busiest cut on the two layers running along it are counted against
+the tracks that the cut offers once the power grid's shapes are taken off.
+The width at which that peak would take 60% or 70% of the tracks is what the
+region needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Region
+     - 1.2 width (um)
+     - 1.2 peak wires
+     - 1.2 peak use
+     - Width at 60%
+     - Width at 70%
+     - 1.3 width (um)
+   * - North channel
+     - 307.7
+     - 654
+     - 59%
+     - 298.6
+     - 255.9
+     - 256.2
+   * - Middle channel
+     - 412.4
+     - 957
+     - 65%
+     - 436.0
+     - 373.7
+     - 384.8
+   * - South channel
+     - 310.0
+     - 561
+     - 52%
+     - 256.2
+     - 219.6
+     - 234.1
+   * - West strip
+     - 124.7
+     - 120
+     - 33%
+     - 66.1
+     - 56.7
+     - 80.0
+   * - Gap 0/1 and 4/5
+     - 124.7
+     - 84 and 73
+     - 23%, 20%
+     - 46.9
+     - 40.2
+     - 62.1
+   * - Gap 1/2 and 5/6
+     - 124.7
+     - 124 and 266
+     - 35%, 74%
+     - 148.4
+     - 127.2
+     - 147.7
+   * - Gap 2/3 and 6/7
+     - 124.7
+     - 168 and 183
+     - 47%, 51%
+     - 102.1
+     - 87.5
+     - 100.3
+   * - East strip
+     - 332.1
+     - 460
+     - 48%
+     - 253.7
+     - 217.5
+     - 207.9
+
+The height does not hold every channel at 60% (991 um against 875), so the
+channels are taken near 70% of release 1.2's peaks, the middle channel,
+whose peak is the densest, a little wider. The gaps are sized by column, the
+wider of the two rows. Each gap carries 13 SRAM side pins (``addr0[7:1]``,
+``csb0`` and ``web0`` of the SRAM to its east, ``addr1[3:1]`` and ``csb1`` of
+the SRAM to its west), so none is narrower than 60 um, and the west strip
+carries the 9 port 0 pins of links 0 and 4.
+
+Release 1.2's overflow spots and their remedies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Spot
+     - Cause
+     - Remedy
+   * - North channel by the AHB-Lite pins (link 3's north-west corner)
+     - The register file's t0, mask and offset words run west to the hit
+       pipelines of links 0 to 3, past 90 AHB-Lite pins on every met2 track
+       over 45 um, and turn round the SRAM corner at the mouth of gap 2/3.
+     - Pins at a least pitch of 6 met2 tracks (2.76 um), so that a gcell
+       holds at most three of them.
+   * - Middle channel at x 1090 to 1200 um
+     - The window budget collects the occupancy flops of every link's ring
+       buffer, and link 2's readout and the merge pass the same cut.
+     - The middle channel keeps the most height of the three.
+   * - South row's channel between links 5 and 6
+     - Through traffic in gap 5/6 (mean use 69%) from the ring buffers of
+       links 4 to 6, placed in the south channel, to the window budget right
+       above the gap. It is not a pin problem.
+     - Gap 5/6 and 1/2 widened to 148 um from their demand, the other gaps
+       narrowed to theirs.
+
+Pins
+~~~~
+
+The pins keep release 1.2's edges and order (``flow/compact/pin_order.txt``,
+written from release 1.2's routed layout by ``scripts/pin_order.py``). Each
+pin's place along its edge is carried over piecewise between the SRAM
+edges, so that the hit links stay under and beside their SRAMs, and the
+pins of a crowded stretch are then pushed apart to a least pitch within
+their stretch. The frame output is centred on the middle channel, where the
+framer sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 22 40
+
+   * - Edge
+     - Pins
+     - Layer
+     - Least pitch
+     - Extent in release 1.3
+   * - West
+     - 100
+     - met3
+     - 2.72 um (4 tracks)
+     - 998.6 to 1631.5 um, links 3 to 0 from the bottom
+   * - South
+     - 100
+     - met2
+     - 2.76 um (6 tracks)
+     - 520.7 to 2180.3 um, each link under its SRAM
+   * - East
+     - 35
+     - met3
+     - 2.72 um
+     - 799.0 to 891.5 um, about the die's mid height
+   * - North
+     - 111
+     - met2
+     - 2.76 um
+     - 20.0 to 2517.8 um
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The grid keeps its straps (1.6 um on met4 at 27.14 um and on met5 at
+27.2 um), the SRAM rings and the supply pins on the die edges. A mesh that is
+fed all round its edge drops in proportion to the current density times the
+square of its size, so at the same power and pitch the smaller die drops
+about as much as the larger one. Release 1.2 dropped 0.38%, and the flow's
+estimate on the placed release 1.3 design (``make ir`` of the compact build,
+5 mW a SRAM) gives 0.48% on VDD and VSS, against 2%.
+
+The tree keeps release 1.2's settings and targets (section Release 1.2 clock
+tree): at most 3.6 ns of insertion at ss as built, at most 0.5 ns of spread
+of the flops' arrivals, and at most 135 ps of clock-pin slew at typical. Each
+ring buffer's gated registers fall into two or three groups on both sides of
+its SRAM: the seen bitmap, the write word and address by the SRAM's outer
+edge and the hit pipeline, the occupancy and closed flags with the link's
+readout by the read port, and the stored counts toward the window budget.
+On release 1.2's placement one such branch ran 2.09 ns below its gate. A
+copy of each wide gate for each group of its registers brought every gated
+branch within 1.07 ns of its gate and took 10% off the clock wire, but the
+insertion moved by less than the tree builder's own spread between placements
+a few micrometres apart (3.46 to 4.04 ns with no change at all), so the
+release keeps the gates as synthesized. The smaller die shortens the trunk.
+
+Layouts
+~~~~~~~
+
+Each layout was judged at global routing with the congestion map
+(``make compact-congestion-map``); the figures are the router's last report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 20 20
+
+   * - Layout
+     - West strip, gaps, east strip (um)
+     - North, middle, south (um)
+     - Overflow
+     - Insertion at ss
+   * - 1
+     - 100, 110 110 110, 168
+     - 263, 350, 262
+     - 1,687 tracks, 86% in gaps 4/5 to 6/7 and the west strip by link 4
+     - 3.62 to 3.85 ns
+   * - 2 (release)
+     - 80, 62 148 100, 208
+     - 256, 385, 234
+     - 72 tracks on 65 edges at SRAM corners
+     - 3.82 to 3.99 ns
+   * - 3
+     - 76, 62 148 94, 218
+     - 263, 385, 227
+     - 428 tracks, 93% in gap 6/7
+     - 3.69 to 3.88 ns
+   * - 4
+     - 80, 62 128 100, 228
+     - 256, 392, 227
+     - 131 tracks, 79% in gaps
+     - 4.07 to 4.25 ns
+
+Layout 1 gave every gap the same width and left gap 5/6 and the west
+strip by link 4 far short of their through traffic. Layout 2 sizes every
+region from release 1.2's demand, and layout 3 takes 6 um from gap 6/7 and
+7 um from the south channel for the east strip and the north channel, which
+release 1.2's and layout 2's peaks ask for. Gap 6/7 at 94 um overflowed by
+396 tracks, because the placer then moved link 7's ring buffer traffic into
+it. Layout 4 takes 20 um from gap 5/6 for the east strip, where layout 2's
+worst spot lay (the register file's nets down the east side, met4 at 101% of
+its tracks at link 3's south-east corner), and ended with more overflow in
+the gaps. Layout 2 is the release layout. Its overflow is listed in the
+sign-off's pending list, and detailed routing ends clean.
+
+
 Verification
 ------------
 
