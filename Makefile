@@ -506,6 +506,14 @@ compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER=/path/to/the/other/build"; exit 1; }
 	python3 scripts/compare_builds.py build $(OTHER) $(COMPARED_FILES)
 
+# The same for release 1.3's netlist and layouts alone
+COMPACT_COMPARED_FILES := compact/flow/synth/hit_concentrator.v compact/flow/final.def compact/flow/final.gds \
+	compact/stepping_b/final.def compact/stepping_b/final.gds
+.PHONY: compare-builds-compact
+compare-builds-compact:
+	@test -n "$(OTHER)" || { echo "compare-builds-compact: give OTHER=/path/to/the/other/build"; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER) $(COMPACT_COMPARED_FILES)
+
 compare-builds-selftest:
 	$(call dft_expect_failure,compare-builds-selftest,\
 		python3 tests/cases/compare/spoiled_copy.py build build/compare_selftest \
