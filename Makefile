@@ -889,6 +889,7 @@ COMPACT_STEPPING_B := $(COMPACT)/stepping_b
 compact-stepping-b: private STAMPS := $(COMPACT)/stamps
 compact-stepping-b: private SYNTH_NETLIST := $(COMPACT_FLOW)/synth/$(TOP).v
 compact-stepping-b: private SRAM_LIB := $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+compact-stepping-b: export VIEWS_DIR := $(abspath $(COMPACT_FLOW)/views)
 compact-stepping-b: compact-final
 	$(call stepping_b_round_on,compact-stepping-b,$(COMPACT_FLOW)/final.odb,$(COMPACT_STEPPING_B),compact_stepping_b)
 
