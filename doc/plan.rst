@@ -1863,7 +1863,10 @@ region needs.
      - 217.5
      - 207.9
 
-The height does not hold every channel at 60% (991 um against 875), so the
+The widths count the free tracks per micrometre of the whole region (3.66
+in a channel, 3.0 in a gap or strip), so they differ a little from the peak
+use scaled by width, which is read at the busiest cut alone. The height does
+not hold every channel at 60% (991 um against 875), so the
 channels are taken near 70% of release 1.2's peaks, the middle channel,
 whose peak is the densest, a little wider. The gaps are sized by column, the
 wider of the two rows. Each gap carries 13 SRAM side pins (``addr0[7:1]``,
@@ -1882,8 +1885,8 @@ Release 1.2's overflow spots and their remedies:
      - Remedy
    * - North channel by the AHB-Lite pins (link 3's north-west corner)
      - The register file's t0, mask and offset words run west to the hit
-       pipelines of links 0 to 3, past 90 AHB-Lite pins on every met2 track
-       over 45 um, and turn round the SRAM corner at the mouth of gap 2/3.
+       pipelines of links 0 to 3, past 27 AHB-Lite pins within 45 um (one
+       every 1.7 um), and turn round the SRAM corner at the mouth of gap 2/3.
      - Pins at a least pitch of 6 met2 tracks (2.76 um), so that a gcell
        holds at most three of them.
    * - Middle channel at x 1090 to 1200 um
@@ -1945,9 +1948,11 @@ The grid keeps its straps (1.6 um on met4 at 27.14 um and on met5 at
 27.2 um), the SRAM rings and the supply pins on the die edges. A mesh that is
 fed all round its edge drops in proportion to the current density times the
 square of its size, so at the same power and pitch the smaller die drops
-about as much as the larger one. Release 1.2 dropped 0.38%, and the flow's
-estimate on the placed release 1.3 design (``make ir`` of the compact build,
-5 mW a SRAM) gives 0.48% on VDD and VSS, against 2%.
+about as much as the larger one. The flow's estimate on the placed design
+(``make ir`` in each build folder, 5 mW a SRAM, the supply pins along all
+four edges) gives 0.52% on VDD and 0.50% on VSS for release 1.2 and 0.48% on
+both for release 1.3, against 2%. Release 1.2's sign-off, on the routed
+layout with the workload's activity, read 0.32%.
 
 The tree keeps release 1.2's settings and targets (section Release 1.2 clock
 tree): at most 3.6 ns of insertion at ss as built, at most 0.5 ns of spread

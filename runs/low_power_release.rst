@@ -344,6 +344,14 @@ Worst slacks of the whole sign-offs in ns, setup and hold, at each corner
      - +8.775
      - +0.090
 
+The hold slacks at ss were read again from the sign-off reports of the
+fresh-clone ``make signoff`` of commit 453b4c8. Both revisions give
+0.32496 ns for hold at ss in both modes, on the path from
+``g_link[4].u_readout.address_corner[4]`` to its SRAM's ``addr1[4]``, which
+the timing round does not touch. Stepping B's setup at ss is 0.32476 ns, on
+the window budget's ``job[23]`` to ``bin_4[108]``. The two agree to three
+places by chance, and the table stands.
+
 The worst setup paths of the base at ss are the window budget's sums
 (``job`` to ``bin_4``, +0.801 ns) and the cable offset into the hit
 pipeline's lookup (+0.985 ns); its worst hold paths at ff are the hit
