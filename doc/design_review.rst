@@ -448,3 +448,137 @@ that covers each. Sign-off checks are named by their group.
        check; the clock pins' slew at typical is the clocks check.
      - checked
      - ``electrical``, ``clocks``
+
+
+Release 1.3
+-----------
+
+The compact floorplan (section Release 1.3 compact floorplan of the hit
+concentrator plan) was read by a reviewer who had only the Saloon-HMC block
+implementation specification, the plan and the hit concentrator interface
+specification, and who looked for what the smaller die breaks. Findings C1
+to C11 are below. Sign-off checks are named by their group, and the runs by
+the record Release 1.3 compact layout and sign-off in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 8 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - C1
+     - The specification's outline starts at 48% utilization, and the
+       compact die starts at 55.0%, since no die within the 4,348,900 um2
+       goal can hold release 1.2's netlist at 48%.
+     - serious
+     - The release 1.3 limits hold the die goal, and the floorplan check
+       holds the die to it and reports the utilization. The conflict with
+       the 48% rule stands in ``signoff/pending``.
+     - listed
+     - ``make compact-ci-flow``, ``goals``
+   * - C2
+     - No timing was shown for the chosen layout at 11.428 ns, and the
+       SRAM columns span only 4.5% less than in release 1.2, so the read
+       path, the transport to the merge and the frame output keep their
+       length while the middle channel is denser.
+     - serious
+     - The flow repairs at 11.428 ns as in release 1.2. The layout is
+       judged by the whole sign-offs at both periods: setup +1.444 ns at ss
+       in the base (the merge into the framer's CRC) and +0.968 ns in
+       stepping B.
+     - checked
+     - ``slack`` and ``constrained`` of both configurations
+   * - C3
+     - The east strip (207.9 um) lies under its own 70% width (217.5 um),
+       and layout 2's worst spot is there.
+     - moderate
+     - A fifth layout took 10 um from the west strip for the east strip.
+       It overflowed by 176 tracks, 63 of them in the east strip, against
+       72 for layout 2, which stays.
+     - tried
+     - layout 5 in the record, ``make compact-congestion-map``
+   * - C4
+     - The widths come from release 1.2's demand, which layouts 1 and 3
+       show does not predict release 1.3's, and capacity does not scale
+       with width where the SRAM rings take a fixed share of a gap.
+     - moderate
+     - The demand was measured again on layout 2's own routed layout, the
+       width derivation now says how it counts tracks, and detailed
+       routing's violation count is given.
+     - checked
+     - ``scripts/channel_demand.py`` on the release layout, the route
+       stage's detailed routing report (0 violations), ``routing``
+   * - C5
+     - The insertion target is missed in every layout (3.62 to 4.25 ns at
+       ss), and the tree builder's spread between near placements is as
+       large as any difference between the layouts. The clock-pin slew
+       target covers the typical corner alone.
+     - moderate
+     - The miss is listed with its figure. The experiment with gate copies
+       is recorded with its spread. The slew of every pin at every corner
+       is the sign-off's electrical check.
+     - listed
+     - ``clocks``, ``electrical``, the tree builder's report
+   * - C6
+     - The frame output's budget of 40% of the core period counts from the
+       mean clock arrival, which lies 4 ns after the port edge at ss, and a
+       new chip top changes the wire to the serializer.
+     - moderate
+     - The port budgets are judged as in release 1.2, from the mean
+       arrival. The integration notes give the new pin places, the arrival
+       to shift by (3.992 ns at ss in the base) and the load the budgets
+       assume.
+     - checked
+     - ``constrained`` and ``clocks`` (port skew of ``core_clk`` 0.072 ns
+       at ss), hit concentrator
+       integration notes, section Port budgets
+   * - C7
+     - Shorter wires and gated SRAM clocks put hold at ff at risk, at the
+       SRAM inputs and between scan neighbours on different gated
+       branches.
+     - moderate
+     - The flow repairs hold at both corners with a 0.15 ns margin, as in
+       release 1.2. Hold at ff is +0.105 ns in the base (a hit link input
+       into its capture flop) and +0.105 ns in stepping B, in both modes.
+     - checked
+     - ``slack`` (hold at ff in ``func`` and ``shift``)
+   * - C8
+     - The cell density in the channels rises by about 30%, and the room
+       for stepping B's repair is not derived.
+     - minor
+     - Stepping B's round on the routed 1.3 base is the measure. It found
+       nothing to repair and touched none of the 80,283 instances.
+     - checked
+     - ``make compact-touch``, ``slack`` of stepping B
+   * - C9
+     - The drop estimate of release 1.3 was compared with release 1.2's
+       sign-off, which reads the routed layout with the workload's
+       activity.
+     - minor
+     - The plan now compares the flow's estimate on both placed designs
+       (0.52% and 0.48%). The sign-off reads 0.28% on release 1.3's routed
+       base, against 0.32% on release 1.2's.
+     - checked
+     - ``ir``
+   * - C10
+     - The east pins stand at exactly the least pitch, the north pins reach
+       20 um from the corners, and the pins of link 4 might leave its SRAM's
+       span.
+     - minor
+     - The floorplan check holds each link's pins under or beside its SRAM
+       and every pin in release 1.2's order; the AHB-Lite count in the plan
+       is corrected.
+     - checked
+     - ``make compact-ci-flow``, ``routing``
+   * - C11
+     - The chains are stitched anew by location and chain 6 spans the hit
+       FIFOs of all eight links.
+     - minor
+     - The chain checks and the scan flush run on both 1.3 layouts.
+     - checked
+     - ``make compact-ci-flow`` (eight chains, none across a clock),
+       ``make compact-scan-flush``, ``slack`` (hold in ``shift``)

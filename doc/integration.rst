@@ -3,26 +3,61 @@ Hit concentrator integration notes
 
 The hit concentrator core is one flat hard block (``hit_concentrator``) in
 sky130A with the ``sky130_fd_sc_hd`` cells and eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. The die is a 2770.32 x
-1846.88 um rectangle with signal pins on all four edges, one supply domain
-(``VDD`` and ``VSS``) and three asynchronous clocks. You place it inside the
-pad ring with the hit link receivers to the west and south, the serializer
-to the east, and the AHB-Lite bridge, time sync, clocks, resets and test
-controls to the north. The behaviour at the ports and registers is given in
-the hit concentrator interface specification, and the design behind it in
-the hit concentrator plan.
+``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. In release 1.3 the die is a
+2537.76 x 1691.84 um rectangle (releases 1.0 to 1.2: 2770.32 x 1846.88 um)
+with signal pins on all four edges, one supply domain (``VDD`` and ``VSS``)
+and three asynchronous clocks. You place it inside the pad ring with the
+hit link receivers to the west and south, the serializer to the east, and
+the AHB-Lite bridge, time sync, clocks, resets and test controls to the
+north. The behaviour at the ports and registers is given in the hit
+concentrator interface specification, and the design behind it in the hit
+concentrator plan.
 
-The figures in these notes come from the whole sign-off of each release 1.2
-revision, made on the layouts that ``make signoff`` builds (record Release
-1.2 layouts and sign-off in ``runs/``), where they differ from release 1.1.
-Figures that release 1.2 leaves as they were, such as the pins, are release
-1.1's (records Release 1.1 functional ECO and Release 1.1 sign-off), and
-release 1.0's own figures stand in its records.
+The figures in these notes come from the whole sign-off of each release 1.3
+revision in the clean ``make signoff`` of commit 914ce1f (record Release
+1.3 compact layout and sign-off in ``runs/``), where they differ from
+release 1.2. Release 1.2's own figures stand in its record, and those of
+releases 1.1 and 1.0 in theirs.
 
 Figures that rest on the SRAM's typical-only view are estimates. This holds
 for the power and IR drop figures, and for every timing arc through an SRAM,
 because the SRAM's delays at the slow and fast corners are its typical
 delays derated by 10%.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function and netlist in a new layout on a die
+16.1% smaller, for a new chip top. The function, the registers, the frame
+format, the clock gates and the scan structure are release 1.2's. The block
+is not pin-compatible with release 1.2, and you change the following.
+
+* The outline is 2537.76 x 1691.84 um (4,293,484 um2), against 2770.32 x
+  1846.88 um. Cut the block's place in your floorplan to the new abstract.
+* Every signal pin keeps its edge, its layer and its place in release 1.2's
+  order along the edge, but its coordinates change (section Pins). Route
+  your pad ring and top-level wires to the new pin places, which the
+  abstract of ``make handoff`` gives exactly.
+* The supply pins stand where the straps meet the die edges, as before, but
+  at the new outline: 612 shapes on ``VDD`` and 616 on ``VSS``, against 672
+  each.
+* Time the chip with release 1.3's hand-off views. On ``core_clk`` the mean
+  arrival at the flops is 3.992 ns at ss_100C_1v60 (release 1.2: 4.064 ns),
+  and every budget that you shift by the block's latency takes the new
+  figure (section Port budgets).
+* The chains are stitched again by location, with release 1.2's lengths but
+  a new order of flops, so your test patterns must come from the release
+  1.3 netlist.
+
+==============================  ==============  ==============
+Power at the workload           84.0 MHz        87.5 MHz
+==============================  ==============  ==============
+Release 1.0                     158.8 mW        162.3 mW
+Release 1.1                     159.3 mW        162.8 mW
+Release 1.2                     108.6 mW        109.9 mW
+Release 1.3                     108.3 mW        109.7 mW
+==============================  ==============  ==============
 
 
 Release 1.2
@@ -46,21 +81,13 @@ What changes for you is timing and test:
   each gated register loads only when its functional enable is true, so
   your test patterns must come from the release 1.2 netlist.
 
-==============================  ==============  ==============
-Power at the workload           84.0 MHz        87.5 MHz
-==============================  ==============  ==============
-Release 1.0                     158.8 mW        162.3 mW
-Release 1.1                     159.3 mW        162.8 mW
-Release 1.2                     108.6 mW        109.9 mW
-==============================  ==============  ==============
-
 Revisions and hand-off views
 ----------------------------
 
-Two revisions are delivered in release 1.2. They share the function, the
+Two revisions are delivered in release 1.3. They share the function, the
 floorplan, the SRAM placement, the pins, the power grid and the clock tree,
-so one chip floorplan serves both, and it is release 1.1's. The base is a
-new layout of release 1.1's function with inferred clock gates. Stepping B
+so one chip floorplan serves both. The base is a new layout of release
+1.2's netlist on the compact outline. Stepping B
 is that base after a timing ECO round of cell resizing and buffer
 insertion, which may touch at most 3% of its instances, and its frozen
 check compares logic, pins, outline, placement and clock tree with the
@@ -83,26 +110,26 @@ base.
      - 60, the reset value
      - 63, written by software after each ``core_rst_n``
    * - Built by
-     - ``make low-power-final``
-     - ``make low-power-stepping-b``
+     - ``make compact-final``
+     - ``make compact-stepping-b``
    * - Layout
-     - ``build/low_power/flow/final.*``
-     - ``build/low_power/stepping_b/final.*``
+     - ``build/compact/flow/final.*``
+     - ``build/compact/stepping_b/final.*``
    * - Hand-off views
-     - ``build/handoff/low_power``
-     - ``build/handoff/low_power_stepping_b``
+     - ``build/handoff/compact``
+     - ``build/handoff/compact_stepping_b``
    * - Instances
-     - 79,594, a new layout
-     - 10 of the base's touched
+     - 80,283, a new layout
+     - none of the base's touched
    * - Setup slack at ss
-     - +0.801 ns
-     - +0.325 ns
+     - +1.444 ns
+     - +0.968 ns
    * - Hold slack at ff
-     - +0.083 ns
-     - +0.090 ns
+     - +0.105 ns
+     - +0.105 ns
    * - Power at the workload
-     - 108.6 mW
-     - 109.9 mW
+     - 108.3 mW
+     - 109.7 mW
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -133,40 +160,39 @@ SDC         constraints of the ``func`` and the ``shift`` mode
 Pins
 ----
 
-The 346 signal pins stand on the four edges. ``flow/pins.tcl`` gives each
-group its edge and a region along it, and the placer then spreads the pins
-of a group within its region. The exact pin rectangles are therefore in the
-LEF that ``make handoff`` writes. With the platform's pin layers, pins on the
-west and east edges are on met3 and those on the north and south edges on
-met2.
+The 346 signal pins stand on the four edges, in release 1.2's order along
+each edge. ``flow/compact/pins.tcl`` carries each pin's place from release
+1.2's layout over to the new outline piecewise between the SRAM edges, and
+then spreads crowded pins to a least pitch of 2.76 um (6 met2 tracks) on
+the north and south edges and 2.72 um (4 met3 tracks) on the west and east
+edges. The frame output is centred on the middle channel. The exact pin
+rectangles are in the LEF that ``make handoff`` writes. Pins on the west
+and east edges are on met3 and those on the north and south edges on met2,
+as before.
 
-The regions below are those that ``flow/pins.tcl`` derives from the outline
-of the whole sign-off of the base, in um from the lower left corner of the
-die. The south regions follow the SRAMs of links 4 to 7, which
-``flow/macro_place.tcl`` places at a pitch of 604.44 um.
+The spans below are those of the pins' centres in release 1.3, in um from
+the lower left corner of the die, with release 1.2's beside them. The south
+groups stay under the SRAMs of links 4 to 7.
 
-=====  ====  ======================  =========================================
-Edge   Pins  Region (um)             Ports
-=====  ====  ======================  =========================================
-west   25    y 1616.02 to 1846.88    ``hit0_valid``, ``hit0_data[23:0]``
-west   25    y 1385.16 to 1616.02    ``hit1_valid``, ``hit1_data[23:0]``
-west   25    y 1154.30 to 1385.16    ``hit2_valid``, ``hit2_data[23:0]``
-west   25    y 923.44 to 1154.30     ``hit3_valid``, ``hit3_data[23:0]``
-south  25    x 134.78 to 614.56      ``hit4_valid``, ``hit4_data[23:0]``
-south  25    x 739.22 to 1219.00     ``hit5_valid``, ``hit5_data[23:0]``
-south  25    x 1343.66 to 1823.44    ``hit6_valid``, ``hit6_data[23:0]``
-south  25    x 1948.10 to 2427.88    ``hit7_valid``, ``hit7_data[23:0]``
-east   35    y 646.41 to 1200.47     ``out_data[31:0]``, ``out_valid``,
-                                     ``out_start``, ``out_end``
-north  86    whole edge              AHB-Lite slave (``ahb_*``)
-north  1     whole edge              ``time_sync``
-north  3     whole edge              ``core_clk``, ``exp_clk``,
-                                     ``fabric_clk``
-north  3     whole edge              ``core_rst_n``, ``exp_rst_n``,
-                                     ``fabric_rst_n``
-north  18    whole edge              ``scan_mode``, ``scan_enable``,
-                                     ``scan_in[7:0]``, ``scan_out[7:0]``
-=====  ====  ======================  =========================================
+=====  ====  ====================  ====================  ====================================
+Edge   Pins  Release 1.3 (um)      Release 1.2 (um)      Ports
+=====  ====  ====================  ====================  ====================================
+west   25    y 1566.4 to 1633.0    y 1718.0 to 1776.5    ``hit0_valid``, ``hit0_data[23:0]``
+west   25    y 1452.1 to 1517.4    y 1583.4 to 1616.0    ``hit1_valid``, ``hit1_data[23:0]``
+west   25    y 1076.1 to 1297.1    y 1155.0 to 1384.8    ``hit2_valid``, ``hit2_data[23:0]``
+west   25    y 1005.4 to 1073.4    y 1121.0 to 1153.6    ``hit3_valid``, ``hit3_data[23:0]``
+south  25    x 500.7 to 567.0      x 591.8 to 613.9      ``hit4_valid``, ``hit4_data[23:0]``
+south  25    x 1043.0 to 1109.3    x 1196.2 to 1218.3    ``hit5_valid``, ``hit5_data[23:0]``
+south  25    x 1670.5 to 1736.7    x 1800.7 to 1822.8    ``hit6_valid``, ``hit6_data[23:0]``
+south  25    x 1991.1 to 2140.2    x 2099.7 to 2243.2    ``hit7_valid``, ``hit7_data[23:0]``
+east   35    y 788.5 to 880.9      y 1153.6 to 1199.9    ``out_data[31:0]``, ``out_valid``,
+                                                         ``out_start``, ``out_end``
+north  86    x 20.0 to 2511.4      x 2.1 to 2699.5       AHB-Lite slave (``ahb_*``)
+north  9     x 1245.0 to 2349.0    x 1331.5 to 2490.7    ``time_sync``, the clocks, the
+                                                         resets, ``scan_mode``,
+                                                         ``scan_enable``
+north  16    x 215.1 to 2390.4     x 259.7 to 2522.9     ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  ====  ====================  ====================  ====================================
 
 The constraints take every input as driven by ``sky130_fd_sc_hd__buf_4`` and
 every output as loaded with 20 fF, with at most 1.5 ns transition. Every
@@ -200,9 +226,10 @@ Clock                     Period (ns)  Frequency  Setup        Hold
 registers, ``exp_clk`` the link capture and window timer, and ``fabric_clk``
 the AHB-Lite slave. The clock trees were built for 0.15 ns slew at the
 slow corner, and the sign-off holds every clock pin to 150 ps at the typical
-corner, where the release 1.2 base reaches 106.0 ps. In its sign-off
-``core_clk`` had 4.064 ns mean latency at ss_100C_1v60, and its port
-registers 0.132 ns skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
+corner, where the release 1.3 base reaches 130.9 ps (release 1.2:
+106.0 ps). In its sign-off ``core_clk`` had 3.992 ns mean latency at
+ss_100C_1v60 (release 1.2: 4.064 ns), and its port registers 0.072 ns
+skew. Clock gates (``sky130_fd_sc_hd__sdlclkp``) stand on
 the ring buffer logic of each link, which also clocks its SRAM, and on the
 framer, and in release 1.2 in front of 9,393 further flops with enables
 (673 gates, 672 on ``core_clk`` and one on ``fabric_clk``).
@@ -256,14 +283,15 @@ Port budgets
 
 The budgets of both modes are set in ``constraints/common.sdc``. The
 sign-off checks them against the ``[[timing.port]]`` entries of the locked
-limits (``signoff/hit_concentrator.limits.toml``) and of the configurations
-of each release, in release 1.2 ``signoff/hit_concentrator_low_power.toml``
-and ``signoff/hit_concentrator_stepping_b_low_power.toml``. A budget is the delay outside
+limits (``signoff/hit_concentrator_compact.limits.toml`` in release 1.3) and
+of the configurations of each release, in release 1.3
+``signoff/hit_concentrator_compact.toml`` and
+``signoff/hit_concentrator_stepping_b_compact.toml``. A budget is the delay outside
 the block, counted from the clock edge as it arrives at the block's
 registers (the mean arrival of its tree) rather than at the clock pin. At
 chip level every budget is therefore shifted by the block's own clock
-latency, which is 4.064 ns on ``core_clk`` at ss_100C_1v60 in the release
-1.2 base's sign-off (3.345 ns in the release 1.0 base's). The netlist with its SPEF and the Liberty views of
+latency, which is 3.992 ns on ``core_clk`` at ss_100C_1v60 in the release
+1.3 base's sign-off (4.064 ns in release 1.2's, 3.345 ns in release 1.0's). The netlist with its SPEF and the Liberty views of
 ``make handoff`` include the latency. The SDC of the hand-off views gives
 the budgets from the clock edge at the port, so if you time the block flat
 with that SDC, shift its port delays by the latency first (the hand-off
@@ -349,12 +377,12 @@ edge.
 =======  ==========================  ==================  =====================
 Pin      Voltage (ss, tt, ff)        Pins at release     Pin shapes
 =======  ==========================  ==================  =====================
-``VDD``  1.60 V, 1.80 V, 1.95 V      one, 672 shapes     1.6 x 4.0 um at each
+``VDD``  1.60 V, 1.80 V, 1.95 V      one, 612 shapes     1.6 x 4.0 um at each
                                                          strap end, met5 on
                                                          the west and east
                                                          edges, met4 on the
                                                          north and south
-``VSS``  0 V                         one, 672 shapes     as ``VDD``
+``VSS``  0 V                         one, 616 shapes     as ``VDD``
 =======  ==========================  ==================  =====================
 
 The grid is built by ``flow/pdn.tcl``. Signals are routed on met1 to met4
@@ -380,7 +408,7 @@ met4 and met5   ring        1.6 um     one per   2.0 um from the SRAM inside
 Power and IR drop
 -----------------
 
-The sign-off of each release 1.2 revision measured power and static IR drop at
+The sign-off of each release 1.3 revision measured power and static IR drop at
 the typical corner with the activity of the testbench's workload run, in
 which every link is loaded beyond the slot count. Each SRAM is taken at
 5 mW with both ports active in addition to its Liberty power, so these
@@ -391,13 +419,14 @@ chip's grid up to those pins adds to it.
 ==============================  ================  ================
 Figure (estimate)               Base              Stepping B
 ==============================  ================  ================
-Power at the workload           108.6 mW          109.9 mW
+Power at the workload           108.3 mW          109.7 mW
 Of which the eight SRAMs        52.0 mW           52.1 mW
-Static IR drop, worst rail      0.32% (5.73 mV)   0.32% (5.78 mV)
+Static IR drop, worst rail      0.28% (5.09 mV)   0.29% (5.14 mV)
 ==============================  ================  ================
 
-Release 1.1 drew 159.3 mW (base) and 162.8 mW (stepping B) on the same
-workload, and release 1.0 158.8 mW and 162.3 mW (section Release 1.2).
+Release 1.2 drew 108.6 mW (base) and 109.9 mW (stepping B) on the same
+workload, release 1.1 159.3 mW and 162.8 mW, and release 1.0 158.8 mW and
+162.3 mW (section Release 1.3).
 
 
 Scan test
@@ -408,11 +437,10 @@ no chain crosses a clock. The chains are stitched by location after global
 placement. Each runs down one strip of the die and back, so both of its
 ends lie by the scan pins on the north edge. The SRAMs are outside the
 chains, and the block holds no memory self-test. The chain lengths below
-are those of release 1.2, whose scan flush shifted a pattern through every
-chain of both routed netlists, through the gated clocks
-(``make low-power-scan-flush``). Release 1.2 stitches its chains anew, so
-its core clock chains are even, where release 1.1 had 2,751 or 2,752 flops
-in each and 2,823 in chain 2.
+are those of release 1.3, as of release 1.2, and its scan flush shifted a
+pattern through every chain of both routed netlists, through the gated
+clocks (``make compact-scan-flush``). The order of the flops in each chain
+follows the new placement.
 
 =======  ==============  ====================  ==============================
 Chain    Clock           Flops                 Ports
@@ -434,14 +462,15 @@ In functional operation you tie ``scan_mode`` and ``scan_enable`` to 0.
 Open items
 ----------
 
-Both revisions of release 1.2 are signed off (SIGNOFF PASS), as are those
-of releases 1.1 and 1.0. The items below stand in ``signoff/pending`` or in
-the README.
+Both revisions of release 1.3 are signed off (SIGNOFF PASS), as are those
+of releases 1.2, 1.1 and 1.0. The items below stand in ``signoff/pending`` or in the README.
 
-* Global routing of release 1.2 ends 33 tracks over the router's adjusted
-  capacity (releases 1.0 and 1.1: 41), a few tracks at a time. Every such gcell edge still has
-  free tracks and detailed routing is clean, so nothing of it reaches the
-  views.
+* Global routing of release 1.3 ends 72 tracks over the router's adjusted
+  capacity (release 1.2: 33, releases 1.0 and 1.1: 41), a few tracks at a
+  time at SRAM corners. Every such gcell edge still has free tracks and
+  detailed routing is clean, so nothing of it reaches the views.
+* Release 1.3 starts at 55.0% utilization, against the specification's
+  starting utilization of 48%, because its die goal leaves no 48% outline.
 * The power and IR drop figures and every timing arc through an SRAM rest
   on the SRAM's typical view, with its 5 mW estimate for power.
 * The GDS carries its pin shapes on datatype 16 only. Copy them to the pin

@@ -223,3 +223,31 @@ with no violation in every routed run.
      - 41 (release 1.0 base)
      - 0
      - 1,070,021 um2, 159.3 mW
+   * - ``compact_release.rst`` (release 1.3 layouts 1 to 5, each from the
+       floorplan)
+     - 0ab0c34, settings as the record gives
+     - global routing
+     - not timed
+     -
+     -
+     - 72 to 1,687 (last report)
+     - 0 (layout 2), the rest not routed
+     - die 4,293,484
+   * - ``compact_release.rst`` (release 1.3 base, whole sign-off)
+     - 914ce1f, clean make signoff
+     - GDS, whole sign-off, SIGNOFF PASS (29 checks)
+     - +1.444
+     - 0
+     - +0.105
+     - 72 (last report)
+     - 0
+     - 989,238 um2, 108.3 mW
+   * - ``compact_release.rst`` (release 1.3 stepping B, whole sign-off)
+     - 914ce1f, clean make signoff
+     - stepping B GDS, whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.968
+     - 0
+     - +0.105
+     - routing kept
+     - 0
+     - 0 instances touched, 109.7 mW
