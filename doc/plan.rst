@@ -2003,6 +2003,11 @@ Each layout was judged at global routing with the congestion map
      - 256, 392, 227
      - 131 tracks, 79% in gaps
      - 4.07 to 4.25 ns
+   * - 5
+     - 70, 62 148 100, 218
+     - 256, 385, 234
+     - 176 tracks, 56% in the middle channel, 36% in the east strip
+     - 4.08 to 4.28 ns
 
 Layout 1 gave every gap the same width and left gap 5/6 and the west
 strip by link 4 far short of their through traffic. Layout 2 sizes every
@@ -2013,7 +2018,9 @@ release 1.2's and layout 2's peaks ask for. Gap 6/7 at 94 um overflowed by
 it. Layout 4 takes 20 um from gap 5/6 for the east strip, where layout 2's
 worst spot lay (the register file's nets down the east side, met4 at 101% of
 its tracks at link 3's south-east corner), and ended with more overflow in
-the gaps. Layout 2 is the release layout. Its overflow is listed in the
+the gaps. Layout 5 takes the 10 um from the west strip instead, and the
+middle channel and the east strip overflowed by 98 and 63 tracks. Layout 2
+is the release layout. Its overflow is listed in the
 sign-off's pending list, and detailed routing ends clean.
 
 

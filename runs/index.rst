@@ -242,6 +242,16 @@ with no violation in every routed run.
      - 72 (last report)
      - 0
      - 989,238 um2, 108.3 mW
+   * - ``compact_release.rst`` (release 1.3 base, release bars)
+     - 914ce1f, in the checkout
+     - ``signoff run --release``: SIGNOFF PASS (31 checks), recorded
+       figures matched
+     - +1.444
+     - 0
+     - +0.105
+     - 72 (last report)
+     - 0
+     - 989,238 um2, 108.3 mW
    * - ``compact_release.rst`` (release 1.3 stepping B, whole sign-off)
      - 914ce1f, clean make signoff
      - stepping B GDS, whole sign-off, SIGNOFF PASS (30 checks)
