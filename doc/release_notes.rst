@@ -125,8 +125,8 @@ in a fresh clone of commit 914ce1f (record ``runs/compact_release.rst``).
 Release 1.3 leaves open its global routing overflow of 72 tracks on 65
 edges at SRAM corners, its starting utilization of 55.0% against the
 specification's 48%, the clock tree's insertion of 3.82 to 3.99 ns against
-the plan's 3.6 ns, and the release run of stepping B, which had not ended
-when the release was recorded. The release run of the base passed
+the plan's 3.6 ns, and the release run of stepping B, which was stopped
+unfinished before the release was recorded. The release run of the base passed
 (SIGNOFF PASS, 31 checks).
 
 Release 1.2
