@@ -401,7 +401,7 @@ with 31 checks from 08:42 to 10:32, the lock check passing and the 18
 recorded figures matched (``runs/excerpts/release_compact.txt``).
 
 The same run on stepping B was started at 10:16 and stopped at 11:03,
-after its first 10 checks had passed, because it could not end before the
+after the first nine of its checks had passed, because it could not end before the
 release was landed. Stepping B has no release run on record. Not
 run either: the trial layouts' own ``--only`` timing and power runs (layouts 1 and 3 to 5 were judged by their overflow and
 tree alone, layout 2 by the flow's timing and then the whole sign-offs).
