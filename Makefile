@@ -228,13 +228,19 @@ define handoff_views
 			echo "handoff: $(1) $$view $$(du -k --apparent-size $$view | cut -f1) kB"; done
 endef
 
-# Release 1.3's views by default, earlier releases' by name
-handoff: handoff-compact handoff-compact-stepping-b
+# Release 1.4's views by default, earlier releases' by name
+handoff: handoff-spare
+handoff-release-1.3: handoff-compact handoff-compact-stepping-b
 handoff-release-1.2: handoff-low-power handoff-low-power-stepping-b
 handoff-release-1.1: handoff-queue-fix handoff-queue-fix-stepping-b
 handoff-release-1.0: handoff-base handoff-stepping-b
 
-.PHONY: handoff-release-1.2 handoff-release-1.1 handoff-compact handoff-compact-stepping-b handoff-low-power handoff-low-power-stepping-b
+.PHONY: handoff-spare handoff-release-1.3 handoff-release-1.2 handoff-release-1.1 handoff-compact handoff-compact-stepping-b handoff-low-power handoff-low-power-stepping-b
+handoff-spare: private STAMPS := $(HANDOFF)/stamps
+handoff-spare: private SRAM_LIB = $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+handoff-spare: spare-final
+	$(call handoff_views,spare,$(SPARE_FLOW),$(BASE_PERIOD))
+
 handoff-compact: private STAMPS := $(HANDOFF)/stamps
 handoff-compact: private SRAM_LIB = $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 handoff-compact: compact-final
@@ -393,9 +399,15 @@ signoff-timing: final
 # Whole sign-offs with the flow's own checks (SIGNOFF_ARGS=--record writes
 # each run's figures to runs/signoff.csv). Every step runs, and the target
 # fails at the end if any of them failed.
+# Release 1.4: release 1.3's routed base that its frozen table starts from,
+# the layout with spares, the project's own checks and the whole sign-off
+signoff:
+	$(call release_signoff,$(SPARE),compact-final spare-final spare-checks,spare-signoff-base)
+
 # Release 1.3: the compact layout, stepping B on it, the touch count, the
 # project's own checks and both whole sign-offs
-signoff:
+.PHONY: signoff-release-1.3
+signoff-release-1.3:
 	$(call release_signoff,$(COMPACT),compact-stepping-b compact-touch compact-checks,\
 		compact-signoff-base compact-signoff-stepping-b)
 
@@ -822,7 +834,7 @@ CAPTURE_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 CAPTURE_HELD_OPEN := *.u_clock_gate.u_cell
 capture_enables_run = python3 scripts/capture_enables.py $(CAPTURE_LIBERTY) $(1) \
 	--macro-liberty $(LOW_POWER_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib --jobs 4 \
-	--held-open-allowed '$(CAPTURE_HELD_OPEN)' --report $(2)
+	--held-open-allowed '$(CAPTURE_HELD_OPEN)' $(if $(CAPTURE_UNUSED),--unused-allowed '$(CAPTURE_UNUSED)') --report $(2)
 
 # $(call capture_enables_check,NAME,DATABASE,FOLDER)
 define capture_enables_check
@@ -990,3 +1002,164 @@ compact-signoff-base:
 
 compact-signoff-stepping-b:
 	$(call whole_signoff,$(TOP)_stepping_b_compact,$(COMPACT)/signoff_stepping_b.log)
+
+# Release 1.4, the compact die with spare cells: release 1.3's netlist,
+# outline, pins, SRAM places and power grid, with spare islands added after
+# global placement
+SPARE := build/spare
+SPARE_FLOW ?= $(SPARE)/flow
+SPARE_CONFIG ?= flow/spare/config.mk
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_FLOW) RTL_FILES="$(QUEUE_FIX_RTL)" \
+	FLOW_CONFIG=$(SPARE_CONFIG) \
+	FLOW_EXTRA_FILES="$(wildcard flow/low_power/*) $(wildcard flow/compact/*) $(wildcard flow/spare/*)" $(LOW_POWER_GATES) \
+	FIXED_DIE_ENV="DIE_AREA_GOAL=$(COMPACT_DIE_GOAL) PIN_ORDER_TABLE=flow/compact/pin_order.txt RELEASE_FLOORPLAN=$(COMPACT_FLOW)/floorplan.def" \
+	ANTENNA_ESCALATE=1
+
+SPARE_STAGES := synth floorplan global-place place cts grt final
+.PHONY: $(addprefix spare-,$(SPARE_STAGES))
+$(addprefix spare-,$(SPARE_STAGES)): spare-%: queue-fix-src
+	$(SPARE_MAKE) $*
+
+# Pictures of release 1.4: the routed layout, the global router's overflow
+# over the placement, and the spare islands
+.PHONY: spare-picture spare-congestion-map spare-map
+spare-picture: private SRAM_LEF := $(SPARE_FLOW)/views/$(SRAM).lef
+spare-picture: spare-final
+	DEF=$(SPARE_FLOW)/final.def IMAGE=$(SPARE)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
+		$(view_run) scripts/picture.tcl
+
+spare-congestion-map: queue-fix-src
+	$(SPARE_MAKE) congestion-map
+
+spare-map: spare-grt
+	python3 scripts/spare_map.py $(SPARE_FLOW)/placed.def $(SPARE_FLOW)/views/$(SRAM).lef flow/spare/islands.txt \
+		$(SPARE)/spare_map.png $$(ls -t $(SPARE_FLOW)/orfs/reports/sky130hd/$(TOP)/base/congestion*.rpt | head -1)
+
+# The project's own checks on the release 1.4 layout: the netlist and
+# floorplan kept from release 1.3, the spares as planned, equivalence, scan
+# flush, the capture test of the gates' enables and the targets
+SPARE_DFT := $(SPARE)/dft
+SPARE_PLACED := $(SPARE_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_place.odb
+
+.PHONY: spare-checks spare-netlist spare-ci-flow spare-equiv spare-scan-flush spare-capture spare-targets spare-count
+spare-checks: spare-netlist spare-ci-flow spare-count spare-equiv spare-scan-flush spare-capture queue-fix-xcheck spare-targets
+
+# Release 1.3's synthesized netlist, byte for byte
+spare-netlist: compact-synth spare-synth
+	cmp $(COMPACT_FLOW)/synth/$(TOP).v $(SPARE_FLOW)/synth/$(TOP).v && \
+		echo "spare-netlist: PASS, the netlist is release 1.3's ($(COMPACT_FLOW)/synth/$(TOP).v)"
+
+spare-ci-flow: queue-fix-src compact-floorplan
+	$(SPARE_MAKE) ci-flow
+
+spare-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
+spare-equiv: private EQUIV_CLOCK_GATES := as_enables
+spare-equiv: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+spare-equiv:
+	$(call equiv_run,$(SPARE_FLOW)/final.odb,$(SPARE)/equiv)
+
+spare-scan-flush:
+	$(call scan_flush_check,spare-scan-flush,$(SPARE_FLOW)/final.odb,$(SPARE_DFT)/flush)
+
+spare-capture: private LOW_POWER_FLOW := $(SPARE_FLOW)
+spare-capture: private CAPTURE_UNUSED := spare_*
+spare-capture:
+	$(call capture_enables_check,spare-capture,$(SPARE_FLOW)/final.odb,$(SPARE_DFT)/capture)
+
+spare-targets: private RESULTS := $(SPARE_FLOW)/orfs/results/sky130hd/$(TOP)/base
+spare-targets: private BUILD := $(SPARE_FLOW)
+spare-targets: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+spare-targets:
+	$(call dft_check,spare-targets,\
+		DIE_AREA_GOAL=$(COMPACT_DIE_GOAL) $(call targets_run,$(SPARE_FLOW)/final.odb),\
+		$(SPARE_DFT)/targets/targets.log,^check_targets: PASS)
+
+# Spares against the plan: count by island and cell, inputs tied, outputs
+# unused, held from repair, near their islands
+spare_count_run = SPARE_PLAN=flow/spare DATABASE=$(1) $(pnr_run) scripts/check_spares.tcl
+
+spare-count:
+	$(call dft_check,spare-count,$(call spare_count_run,$(SPARE_FLOW)/final.odb),$(SPARE_DFT)/count/count.log,^check_spares: PASS)
+
+# The same on the placed design, and its self-test: a spare input cut from
+# its tie cell must fail
+.PHONY: spare-count-placed spare-count-selftest
+spare-count-placed: spare-place
+	$(call dft_check,spare-count placed,$(call spare_count_run,$(SPARE_PLACED)),$(SPARE_DFT)/count_placed/count.log,^check_spares: PASS)
+
+spare-count-selftest: spare-place
+	$(call dft_expect_failure,spare-count-selftest,\
+		DATABASE=$(SPARE_PLACED) OUTPUT=$(SPARE_DFT)/count_case/spoiled.odb $(pnr_run) tests/cases/spares/loose_input.tcl && \
+		$(call spare_count_run,$(SPARE_DFT)/count_case/spoiled.odb),\
+		$(SPARE_DFT)/count_case/count.log,FAIL  every spare input tied low)
+
+# Capture test on the placed release 1.4 design, and its self-test
+.PHONY: spare-capture-placed spare-capture-selftest spare-equiv-placed spare-floorplan-selftest spare-early
+spare-capture-placed: private LOW_POWER_FLOW := $(SPARE_FLOW)
+spare-capture-placed: private CAPTURE_UNUSED := spare_*
+spare-capture-placed: spare-place
+	$(call capture_enables_check,spare-capture placed,$(SPARE_PLACED),$(SPARE_DFT)/capture_placed)
+
+spare-capture-selftest: private LOW_POWER_FLOW := $(SPARE_FLOW)
+spare-capture-selftest: private CAPTURE_UNUSED := spare_*
+spare-capture-selftest: spare-place
+	$(call dft_expect_failure,spare-capture-selftest,\
+		$(call scan_netlist_run,$(SPARE_PLACED),$(SPARE_DFT)/capture_case) && \
+		python3 tests/cases/capture/test_enable_on_scan_mode.py $(SPARE_DFT)/capture_case/netlist.v \
+			$(SPARE_DFT)/capture_case/spoiled.v && \
+		$(call capture_enables_run,$(SPARE_DFT)/capture_case/spoiled.v,$(SPARE_DFT)/capture_case/gates.txt),\
+		$(SPARE_DFT)/capture_case/capture.log,^capture_enables: held open in capture at)
+
+# Equivalence of the globally placed release 1.4 netlist, spares included,
+# with the patched sources
+spare-equiv-placed: private RTL_FILES := $(QUEUE_FIX_RTL)
+spare-equiv-placed: private EQUIV_CLOCK_GATES := as_enables
+spare-equiv-placed: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+spare-equiv-placed: spare-place
+	$(call equiv_run,$(SPARE_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_3_place_gp.odb,$(SPARE)/equiv_placed)
+
+# The floorplan check must fail on a die over its goal, on pins out of
+# release 1.3's order, on a moved SRAM and on a shifted strap
+SPARE_CHECK_CASE := $(SPARE)/floorplan_case
+spare_floorplan_check = CHECK_STAGE=$(1) CHECK_DEF=$(2) SRAM_LEF=$(SPARE_FLOW)/views/$(SRAM).lef FLOW_CONFIG=flow/spare/config.mk \
+	DIE_AREA_GOAL=$(3) PIN_ORDER_TABLE=$(4) RELEASE_FLOORPLAN=$(5) $(pnr_run) scripts/check_floorplan.tcl
+
+spare-floorplan-selftest: spare-place compact-floorplan
+	$(call dft_expect_failure,spare-floorplan-selftest die,\
+		$(call spare_floorplan_check,floorplan,$(SPARE_FLOW)/floorplan.def,4290000,flow/compact/pin_order.txt,$(COMPACT_FLOW)/floorplan.def),\
+		$(SPARE_CHECK_CASE)/die.log,FAIL  die area)
+	$(call dft_expect_failure,spare-floorplan-selftest pins,\
+		python3 tests/cases/floorplan/swapped_pins.py flow/compact/pin_order.txt $(SPARE_CHECK_CASE)/pin_order.txt && \
+		$(call spare_floorplan_check,placed,$(SPARE_FLOW)/global_place.def,$(COMPACT_DIE_GOAL),$(SPARE_CHECK_CASE)/pin_order.txt,$(COMPACT_FLOW)/floorplan.def),\
+		$(SPARE_CHECK_CASE)/pins.log,FAIL  north edge)
+	$(call dft_expect_failure,spare-floorplan-selftest SRAM place,\
+		python3 tests/cases/floorplan/moved_sram.py $(COMPACT_FLOW)/floorplan.def $(SPARE_CHECK_CASE)/moved_sram.def && \
+		$(call spare_floorplan_check,floorplan,$(SPARE_FLOW)/floorplan.def,$(COMPACT_DIE_GOAL),flow/compact/pin_order.txt,$(SPARE_CHECK_CASE)/moved_sram.def),\
+		$(SPARE_CHECK_CASE)/sram.log,FAIL  7 of 8 SRAMs)
+	$(call dft_expect_failure,spare-floorplan-selftest strap,\
+		python3 tests/cases/floorplan/shifted_strap.py $(COMPACT_FLOW)/floorplan.def $(SPARE_CHECK_CASE)/shifted_strap.def && \
+		$(call spare_floorplan_check,floorplan,$(SPARE_FLOW)/floorplan.def,$(COMPACT_DIE_GOAL),flow/compact/pin_order.txt,$(SPARE_CHECK_CASE)/shifted_strap.def),\
+		$(SPARE_CHECK_CASE)/strap.log,FAIL  supply STRIPE shapes)
+
+# Constraints and taps of the placed release 1.4 design
+spare-early: spare-place
+	signoff run signoff/$(TOP)_spare.toml --early $(SPARE_FLOW)/placed.def --out build/signoff_early_spare
+
+# Whole sign-off of release 1.4
+.PHONY: spare-signoff-base
+spare-signoff-base:
+	$(call whole_signoff,$(TOP)_spare,$(SPARE)/signoff_base.log)
+
+# The foreseen SRAM clock gating and test enable moves timed on a routed
+# layout with its sign-off parasitics, each port gated alone in memory:
+# release 1.3's by default (SPARE_STUDY_FLOW and SPARE_STUDY_SPEF name another)
+SPARE_STUDY_FLOW ?= $(COMPACT_FLOW)
+SPARE_STUDY_SPEF ?= build/signoff/$(TOP)_compact/parasitics
+SPARE_STUDY_OUT ?= $(SPARE)/study
+.PHONY: spare-study
+spare-study:
+	@mkdir -p $(SPARE_STUDY_OUT)
+	INPUT_DB=$(SPARE_STUDY_FLOW)/final.odb CORE_PERIOD=$(BASE_PERIOD) SRAM_LIB=$(SPARE_STUDY_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib \
+		SPEF_DIR=$(SPARE_STUDY_SPEF) OUTPUT_DIR=$(SPARE_STUDY_OUT) $(pnr_run) scripts/spare_study.tcl > $(SPARE_STUDY_OUT)/study.log 2>&1 \
+		|| { tail -20 $(SPARE_STUDY_OUT)/study.log; exit 1; }
+	grep '^spare_study:' $(SPARE_STUDY_OUT)/study.log | tail -5

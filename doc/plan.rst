@@ -2024,6 +2024,430 @@ is the release layout. Its overflow is listed in the
 sign-off's pending list, and detailed routing ends clean.
 
 
+Release 1.4 spare cells
+-----------------------
+
+Release 1.4 is release 1.3's function and netlist on release 1.3's outline,
+pins, SRAM places and power grid, with spare cells placed through the core.
+Its base layers are the base of every later change of the compact die, so
+that a fix found after the base masks are made costs new metal only. The
+netlist is release 1.3's synthesized netlist byte for byte, and the
+floorplan stage gives release 1.3's floorplan. The spares are added after
+global placement, before the placement repair, with every input tied low and
+``dont_touch`` set, so that repair, the tree builder and the router leave
+them as they are. The spare flops are left free of ``dont_touch``, because a
+``dont_touch`` flop stops the tree builder. No spare is on a clock net or in
+a scan chain.
+
+Foreseen changes
+~~~~~~~~~~~~~~~~
+
+Two changes are foreseen from release 1.3's records, and the spares must
+make each of them with metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Change
+     - What it needs at each place
+     - Spares at each place
+   * - Each SRAM port's clock gated off on cycles where its chip select is
+       not asserted (8.7 mW of idle clock edges in release 1.3)
+     - A clock gate between the port's clock driver and its clock pin, its
+       enable the inverse of the port's chip select, its test enable on
+       ``scan_enable``, and delay cells where the later clock leaves an input
+       short of hold
+     - One ``sdlclkp_4``, one ``inv_2``, two ``dlygate4sd3_1`` and two
+       ``diode_2`` beside each of the 16 clock pins
+   * - The test enables of the RTL's nine clock gates moved from
+       ``scan_mode`` to ``scan_enable``, so that the capture test reaches
+       their enables
+     - The gate's SCE pin cut from its ``scan_mode`` leaf and joined to the
+       nearest ``scan_enable`` leaf, with a buffer where that leaf has no
+       room
+     - One ``buf_2``, one ``sdlclkp_4`` and two ``diode_2`` beside each of
+       the nine gates
+
+Each SRAM clock pin is driven alone by a copy of its clock leaf's driver
+(``sram_clock_driver_0`` to ``_15``), which the flow places at the pin after
+the tree is built. A gated port takes the gate between that driver and the
+pin. The gate's CLK joins the driver's output net, its GCLK drives the pin,
+its GATE is the spare inverter's output, and the inverter's input joins the
+chip select net (``csb0`` or ``csb1``, asserted low), which already ends at
+the SRAM. The gate latches its enable while the clock is low, so the chip
+select must settle before the clock's rising edge at the gate, which is the
+same edge that the SRAM samples it on. Its test enable goes to the nearest
+``scan_enable`` leaf, so that the capture test reaches the new enable as it
+reaches the inferred gates'. The gate adds its own delay to that pin's
+clock, and no base layer can balance the tree again. Section Gated SRAM
+clocks gives the timing.
+
+Each of the nine RTL gates takes its test enable from a leaf of the
+``scan_mode`` tree. The ``scan_enable`` tree (leaves of at most 16 loads
+within 300 um) has a leaf near most of them. On release 1.3's layout, with
+its sign-off parasitics, the nearest ``scan_enable`` pin and its net are as
+below. Slews are those at ss with the case analysis on ``scan_enable``
+lifted, before and after the new wire, which is estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 12 18 18
+
+   * - Gate
+     - Nearest ``scan_enable`` net
+     - Distance (um)
+     - Loads
+     - Slew before (ns)
+     - Slew after (ns)
+   * - Link 0
+     - ``scan_enable_3_18``
+     - 13.4
+     - 3
+     - 0.131
+     - 0.140
+   * - Link 1
+     - ``scan_enable_0_788``
+     - 5.5
+     - 10
+     - 0.261
+     - 0.272
+   * - Link 2
+     - ``scan_enable_3_26``
+     - 93.9
+     - 3
+     - 0.305
+     - 0.348
+   * - Link 3
+     - ``scan_enable_0_896``
+     - 106.2
+     - 1
+     - 0.051
+     - 0.128
+   * - Link 4
+     - ``scan_enable_0_317``
+     - 8.2
+     - 10
+     - 0.237
+     - 0.250
+   * - Link 5
+     - ``scan_enable_0_389``
+     - 3.9
+     - 10
+     - 0.216
+     - 0.226
+   * - Link 6
+     - ``scan_enable_0_1203``
+     - 5.2
+     - 10
+     - 0.247
+     - 0.259
+   * - Link 7
+     - ``scan_enable_0_1261``
+     - 15.1
+     - 10
+     - 0.296
+     - 0.314
+   * - Framer
+     - ``scan_enable_0_1297``
+     - 2.7
+     - 10
+     - 1.029
+     - 1.038
+
+Seven gates are joined by a wire of at most 16 um. The gates of links 2 and
+3 are about 0.1 mm from the nearest pin, and the framer's leaf already has
+1.03 ns of slew against the 1.5 ns limit, so these three take the spare
+``buf_2`` of their island, fed from the leaf's driver, and the buffer drives
+the gate's SCE pin. The move leaves each ``scan_mode`` leaf buffer without a
+load, but for ``scan_mode_0_6``, which keeps the other of its two, and the
+wire to the buffer's output is removed with it. Both enables are constants
+in every timed mode, so timing does not change.
+
+Reserve
+~~~~~~~
+
+Release 1.1's queue fix, the design's one functional change so far, sets the
+size and mix of the reserve for an unforeseen fix. Its patch added 618
+cells, 72 of them flops, by the merge in the middle channel and by each
+link's ring buffer, and its repair round added 190 buffers more. The reserve
+holds each class of that patch at least once over, in a kit of 23 cells that
+is placed the same way everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 26 14 14
+
+   * - Class in the queue fix
+     - Cells
+     - Spare cell
+     - A kit
+     - All kits
+   * - Exclusive OR
+     - 112
+     - ``xor2_1``
+     - 3
+     - 195
+   * - AND, AND with an inverted input, three-input AND
+     - 152
+     - ``and2_1``, ``and3_1``
+     - 3, 1
+     - 195, 65
+   * - Two-input multiplexer, four-input multiplexer as three
+     - 80 + 24
+     - ``mux2_1``
+     - 3
+     - 195
+   * - AND-OR
+     - 72
+     - ``a21o_1``
+     - 2
+     - 130
+   * - OR, four-input OR
+     - 16, 24
+     - ``or2_1``, ``or4_1``
+     - 1, 1
+     - 65, 65
+   * - NOR, NOR with an inverted input
+     - 36
+     - ``nor2_1``
+     - 1
+     - 65
+   * - NAND
+     - 0
+     - ``nand2_1``
+     - 1
+     - 65
+   * - Inverter
+     - 36
+     - ``inv_2``
+     - 1
+     - 65
+   * - Buffer, and the repair round's buffers
+     - 3 + 190
+     - ``buf_2``, ``buf_4``
+     - 1, 1
+     - 65, 65
+   * - Scan flop with reset, scan flop with enable (a flop and a
+       multiplexer)
+     - 40, 32
+     - ``sdfrtp_1``
+     - 2
+     - 130
+   * - Antenna diode
+     - none
+     - ``diode_2``
+     - 2
+     - 130
+
+A metal-only fix reaches spares within a few hundred micrometres, so it
+needs fewer repair buffers than a fix placed and routed anew, and the 130
+buffers and the SRAM and gate kits' buffers and delay cells stand for the
+repair round.
+
+Islands
+~~~~~~~
+
+The kits stand in 57 islands. An island's cells are set down in a cluster
+four rows deep around its centre and legalized with the rest of the
+placement, and its inputs are tied by its own ``conb_1`` cells, at most 16
+inputs to one, each with a site clear on either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Region
+     - Islands
+     - Kits
+     - Where
+   * - Each SRAM's clock pins
+     - 16
+     - 16 logic, 16 SRAM
+     - 16 um outside the pin's edge, beside the pin (north row clk0 at y
+       1441 to 1452, clk1 at 1005 to 1011; south row clk0 at 229, clk1 at
+       659)
+   * - The nine RTL clock gates
+     - 9
+     - 9 logic, 9 gate
+     - within 20 um of release 1.3's place of each gate
+   * - Merge and framer
+     - 8
+     - 16 logic
+     - a grid of 140 um by 230 um in the middle channel east of link 6
+       (x 1780 to 2200, y 700 and 930)
+   * - Window budget
+     - 3
+     - 3 logic
+     - middle channel, x 1200 to 1460
+   * - Prefetch and readout
+     - 3
+     - 3 logic
+     - middle channel, x 120, 380 and 900
+   * - AHB-Lite slave and register file
+     - 4
+     - 4 logic
+     - north channel by the AHB-Lite pins and the east strip
+   * - Links' input stages
+     - 8
+     - 8 logic
+     - at each link's hit FIFO in the north and south channels
+   * - Channels and strips
+     - 6
+     - 6 logic
+     - where no island above lies within 300 um
+
+``flow/spare/islands.txt`` and ``flow/spare/kits.txt`` hold the places and
+the kits. On release 1.3's placement, half the logic cells lie within 114 um
+of an island's centre, 90% within 197 um and every one within 321 um, so a
+fix anywhere has a kit within about 0.3 mm. Link 3's hit FIFO sits in the
+west strip, so its island does too.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made on the routed database of the release. The spare's inputs
+are cut from their tie net and joined to the new signals, the old pins are
+cut and joined to the spare's output, and only the nets whose pins changed
+are routed again. The tree builder and repair are not run, and the cells
+stay where they are.
+
+A new wire can break the antenna rule at the gate that it reaches, and no
+diode can be added. Three ways stand in for one. Each kit has two spare
+diodes, which are joined to a long net beside the gate that it reaches. A
+long net can be split by a spare buffer of the same island, which divides
+its wire between two gates. The router can take the last stretch to a gate
+on a higher metal, so that the lower metal joined to the gate during
+etching stays short. The SRAM kits carry their diodes beside the clock and
+chip select pins, whose run-time LEF gives 0.06 um\ :sup:`2` of gate area.
+
+A spare clock gate joins the tree as a clock cell. The net between the
+port's clock driver and its gate is short, so the driver's load changes by
+the difference between the gate's CLK pin and the SRAM's clock pin. The
+gated net runs from the gate to the pin, within 30 um.
+
+Cost
+~~~~
+
+The spares as placed in release 1.4 (``make spare-count``) are 1,879
+cells of 15,397 um\ :sup:`2`, of which 252 are tie cells. That is 0.37% of
+the core, so utilization rises by about 0.4 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Per kit
+     - All spares
+   * - Logic kit (23 cells)
+     - 205.5 um\ :sup:`2`
+     - 65 kits, 13,358 um\ :sup:`2` with their tie cells
+   * - SRAM kit (6 cells)
+     - 47.5 um\ :sup:`2`
+     - 16 kits
+   * - Gate kit (4 cells)
+     - 28.8 um\ :sup:`2`
+     - 9 kits
+   * - Tie nets
+     - at most 16 inputs
+     - 252 nets, 10.2 mm of wire, none over 98 um
+   * - Leakage at typical (Liberty)
+     -
+     - 7.8 nW
+
+The spares draw no switching power, since every input is a constant, and
+their leakage is under a microwatt. The power goal leaves release 1.4 only
+0.26 mW over release 1.3's 108.34 mW, so what counts is how the islands move
+the logic and the clock tree, which section Release 1.4 layouts judges by the
+sign-off's power check. The tie nets stay inside their islands on met1 and
+met2. The islands are kept off the channel mouths and the SRAM corners
+where release 1.3's router overflowed, and ``scripts/spare_map.py`` counts
+the overflow within 40 um of each island.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+Each port was gated alone on release 1.3's routed layout, with its sign-off
+parasitics for the nets that do not change and estimated wires for those
+that do (``scripts/spare_study.tcl``), at 11.904 ns. The gate and inverter
+fit on free sites within 20 um of the clock pin. The SRAM has a typical
+view only, so every figure at an SRAM pin is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Figure (ns)
+     - Least
+     - Most
+     - Worst after
+     - Where
+     - Stepping B, worst after
+     - Limit
+   * - Gate delay, CLK to GCLK, at ss
+     - 0.296
+     - 0.330
+     -
+     -
+     -
+     -
+   * - Gate delay at ff
+     - 0.089
+     - 0.096
+     -
+     -
+     -
+     -
+   * - Setup at the port's inputs (gain)
+     - +0.150
+     - +0.297
+     - 7.540
+     - link 2 port 1
+     -
+     - 0
+   * - Hold at the port's inputs (loss)
+     - 0.075
+     - 0.096
+     - 0.013
+     - link 5 port 1
+     -
+     - 0.05 with margin
+   * - Setup from the read data (loss)
+     - 0.296
+     - 0.336
+     - 3.199
+     - link 4 port 1
+     - 2.961
+     - 0
+   * - Gating check setup at ss
+     -
+     -
+     - 8.373
+     - link 7 port 1
+     -
+     - 0
+   * - Gating check hold at ff
+     -
+     -
+     - 0.208
+     - link 5 port 1
+     -
+     - 0
+
+Port 0 drives no timed path from its read data, since the write port's
+outputs are unused. The read from port 1 loses the gate's delay at ss and
+keeps at least 3.2 ns at 11.904 ns and 3.0 ns at 11.428 ns. The gating
+check has more than 8 ns of setup, because the chip select settles early in
+the cycle. Hold at the port's inputs falls by up to 0.096 ns, and every port
+keeps at least 0.09 ns but link 5's port 1, whose input hold falls to
+0.013 ns. That port takes a spare ``dlygate4sd3_1`` on its failing input
+(0.35 ns at ff and about 1 ns at ss, against 10.1 ns of setup there), and
+the second delay cell of each SRAM kit stands for the same on another port
+of a different layout. Release 1.4's own layout moves these figures a
+little, so its change is timed again on its own routed database before any
+mask is made.
+
 Verification
 ------------
 

@@ -477,6 +477,8 @@ def main():
     parser.add_argument("--report", help="file for one line a gate")
     parser.add_argument("--held-open-allowed", action="append", default=[],
                         help="instance pattern of gates whose test enable may hold them open in capture")
+    parser.add_argument("--unused-allowed", action="append", default=[],
+                        help="instance pattern of spare gates that may drive nothing at all")
     options = parser.parse_args()
 
     if shutil.which("z3") is None:
@@ -520,7 +522,9 @@ def main():
     held_open = [g for g in held_open if g not in errors]
     allowed = [g for g in held_open if any(fnmatch.fnmatchcase(g.lstrip("\\"), p) for p in options.held_open_allowed)]
     not_allowed = [g for g in held_open if g not in allowed]
-    tested = [g for g in checked if g not in held_open and g not in errors]
+    unused = [g for g in checked if g not in held_open and results[g]["flops"] == 0 and results[g]["others"] == 0
+              and any(fnmatch.fnmatchcase(g.lstrip("\\"), p) for p in options.unused_allowed)]
+    tested = [g for g in checked if g not in held_open and g not in errors and g not in unused]
     counts = {"sat": 0, "unsat": 0, "unknown": 0, "no flop": 0}
     undecided = {}
     for gate in tested:
@@ -554,6 +558,9 @@ def main():
     print(f"capture_enables: {len(held_open)} gates held open in capture by their test enable, "
           f"their {2 * len(held_open)} enable faults not testable: "
           f"{len(allowed)} allowed ({', '.join(options.held_open_allowed) or 'none'}), {len(not_allowed)} not")
+    if options.unused_allowed:
+        print(f"capture_enables: {len(unused)} spare gates drive nothing ({', '.join(options.unused_allowed)}), "
+              f"so their enable faults change no flop")
     print(f"capture_enables: {len(tested)} gates tested, {counts['sat']} of {2 * len(tested)} "
           f"enable stuck-at faults detected, {counts['unsat']} redundant "
           f"(no capture state makes them change a flop), {counts['unknown']} undecided")

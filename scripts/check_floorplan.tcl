@@ -111,6 +111,75 @@ if {[dict size $srams] == 8} {
     check [expr {[[[dict get $srams 0] getBBox] yMin] > [[[dict get $srams 4] getBBox] yMax]}] "links 0 to 3 north of links 4 to 7"
 }
 
+# SRAM places and supply grid of the release that this layout keeps
+proc special_shapes {text} {
+    set start [string first "\nSPECIALNETS " $text]
+    set end [string first "\nEND SPECIALNETS" $text]
+    set shapes {}
+    foreach line [split [string range $text $start $end] "\n"] {
+        if {[regexp {\+ SHAPE (\S+)} $line -> kind]} {
+            regsub {^\s*(\+ ROUTED|NEW)\s+} [string trim $line] {} shape
+            lappend shapes [list $kind [regsub -all {\s+} $shape " "]]
+        }
+    }
+    return $shapes
+}
+
+if {[info exists ::env(RELEASE_FLOORPLAN)] && $::env(RELEASE_FLOORPLAN) ne ""} {
+    set channel [open $::env(RELEASE_FLOORPLAN) r]
+    set reference [read $channel]
+    close $channel
+    set channel [open $::env(CHECK_DEF) r]
+    set current [read $channel]
+    close $channel
+    regexp {UNITS DISTANCE MICRONS (\d+)} $reference -> reference_units
+    check [expr {$reference_units == round($dbu)}] "database units of $::env(RELEASE_FLOORPLAN) ($reference_units)"
+
+    # Compare each SRAM's origin and orientation
+    set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+    set kept 0
+    set found 0
+    foreach {match name x y orientation} [regexp -all -inline {\n\s*- (\S+) sky130_sram\S+[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $reference] {
+        incr found
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            check 0 "SRAM $name of $::env(RELEASE_FLOORPLAN) is missing"
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set same [expr {$inst_x == $x && $inst_y == $y && [$inst getOrient] eq [dict get $orientations $orientation]}]
+        if {$same} {
+            incr kept
+        } else {
+            check 0 [format "SRAM %s at (%.2f %.2f) %s, release floorplan (%.2f %.2f) %s" $name \
+                [expr {$inst_x / $dbu}] [expr {$inst_y / $dbu}] [$inst getOrient] [expr {$x / $dbu}] [expr {$y / $dbu}] $orientation]
+        }
+    }
+    check [expr {$found == 8 && $kept == 8}] "$kept of $found SRAMs at the release floorplan's places and orientations"
+
+    # Compare the straps, rings and rails of both supplies
+    set reference_shapes [lsort [special_shapes $reference]]
+    set current_shapes [lsort [special_shapes $current]]
+    foreach kind {STRIPE RING FOLLOWPIN} {
+        set expected [lsearch -all -inline -index 0 $reference_shapes $kind]
+        set present [lsearch -all -inline -index 0 $current_shapes $kind]
+        set missing 0
+        set present_set [dict create]
+        foreach shape $present { dict incr present_set [lindex $shape 1] }
+        foreach shape $expected {
+            set key [lindex $shape 1]
+            if {[dict exists $present_set $key] && [dict get $present_set $key] > 0} {
+                dict incr present_set $key -1
+            } else {
+                incr missing
+            }
+        }
+        set extra [expr {[llength $present] - ([llength $expected] - $missing)}]
+        check [expr {[llength $expected] > 0 && $missing == 0 && $extra == 0}] \
+            "supply $kind shapes as in the release floorplan ([llength $expected] there, $missing missing, $extra added)"
+    }
+}
+
 # Keep-outs: no row and no placed cell within 10 um of an SRAM
 set keep_out [expr {round(10.0 * $dbu)}]
 foreach inst [dict values $srams] {

@@ -16,6 +16,48 @@ proc check {ok text} {
     }
 }
 
+# A spare cell stands tied: every signal input on a tie cell's output, and
+# only those are left out of the clock and test enable checks
+proc is_tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *__conb_1 [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# Count the warnings of check_setup, less the unclocked pins of tied spares
+set ::tied_spares 0
+proc count_warnings {report} {
+    set warnings 0
+    set block [ord::get_db_block]
+    set lines [split $report \n]
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {![string match Warning* $line]} continue
+        if {![regexp {unclocked register/latch pins} $line]} {
+            incr warnings
+            continue
+        }
+        set others 0
+        while {[string match "  *" [lindex $lines [expr {$index + 1}]]]} {
+            incr index
+            set inst [$block findInst [lindex [split [string trim [lindex $lines $index]] /] 0]]
+            if {$inst ne "NULL" && [is_tied_spare $inst]} {
+                incr ::tied_spares
+            } else {
+                incr others
+            }
+        }
+        if {$others} { incr warnings }
+    }
+    return $warnings
+}
+
 # Design and libraries
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(SRAM_LIB)
@@ -57,8 +99,8 @@ foreach mode {func shift} {
         check [expr {$unconstrained == 0 && [string trim $report] eq ""}] \
             "no unconstrained endpoint in func mode ($unconstrained[expr {$unconstrained ? ": [join $names {, }]" : ""}])"
         with_output_to_variable setup { check_setup -verbose }
-        set warnings [regexp -all -line {^Warning} $setup]
-        check [expr {$warnings == 0}] "check_setup clean in func mode ($warnings warnings)"
+        set warnings [count_warnings $setup]
+        check [expr {$warnings == 0}] "check_setup clean in func mode ($warnings warnings[expr {$::tied_spares ? ", $::tied_spares pins of tied spares left out" : ""}])"
         if {$warnings} { puts $setup }
     }
 }
@@ -101,8 +143,13 @@ check [expr {[llength $open] == 0}] "every supply pin on its net ([llength $open
 # control port through buffers and inverter pairs alone
 set stray {}
 set gates 0
+set spare_gates 0
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[is_tied_spare $inst]} {
+        incr spare_gates
+        continue
+    }
     incr gates
     set net [[$inst findITerm SCE] getNet]
     set port ""
@@ -120,7 +167,7 @@ foreach inst [$block getInsts] {
     if {$inverted || $port ni {scan_enable scan_mode}} { lappend stray [$inst getName] }
 }
 check [expr {$gates > 0 && [llength $stray] == 0}] \
-    "$gates clock gates with their test enable on scan_enable or scan_mode ([llength $stray] not[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}])"
+    "$gates clock gates with their test enable on scan_enable or scan_mode ([llength $stray] not[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}], $spare_gates tied spares left out)"
 
 if {$failures} {
     puts "check_flow: $failures failed"

@@ -1,0 +1,11 @@
+# Flow settings of release 1.4, the compact die with spare cells
+#
+# Release 1.3's netlist, outline, pins, SRAM places, power grid and clock
+# tree settings. Spare islands join after global placement.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../compact/config.mk
+SPARE_SCRIPTS := $(PROJECT_ROOT)/flow/spare
+
+# Spares after the scan trees, tied and kept from repair
+export POST_GLOBAL_PLACE_TCL = $(SPARE_SCRIPTS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(SPARE_SCRIPTS)/pre_detail_place.tcl
