@@ -333,8 +333,22 @@ proc next_link {net chain} {
     return [list none ""]
 }
 
+# Every signal and clock input of an instance on a tie cell's output
+proc tied_inputs {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *__conb_1 [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 if {$stage eq "placed"} {
     set found [dict create]
+    set chained [dict create]
     for {set chain 0} {$chain < 8} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set flops {}
@@ -348,6 +362,7 @@ if {$stage eq "placed"} {
             }
             if {$kind eq "none"} break
             lappend flops $inst
+            dict set chained [$inst getName] 1
             lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
             set net [[$inst findITerm Q] getNet]
         }
@@ -363,6 +378,24 @@ if {$stage eq "placed"} {
         set have [expr {[dict exists $found $clock] ? [dict get $found $clock] : 0}]
         check [expr {$have == $count}] "$have chains on $clock ($count planned)"
     }
+
+    # Full scan: every flop in a chain, but spares whose inputs are all tied
+    set unscanned {}
+    set spares 0
+    set flop_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [regexp {__(s?dlclkp|dlx|dlr|lpflow)} [$master getName]]} continue
+        incr flop_count
+        if {[dict exists $chained [$inst getName]]} continue
+        if {[string match spare_* [$inst getName]] && [tied_inputs $inst]} {
+            incr spares
+            continue
+        }
+        lappend unscanned [$inst getName]
+    }
+    check [expr {$flop_count > 0 && ![llength $unscanned]}] \
+        "every flop in a chain ([expr {$flop_count - $spares - [llength $unscanned]}] of $flop_count, $spares tied spares left out, [llength $unscanned] not[expr {[llength $unscanned] ? ", first [lindex $unscanned 0]" : ""}])"
 }
 
 # Routing layers in the flow's settings

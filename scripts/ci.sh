@@ -25,33 +25,36 @@ step() {
     grep -E "^(PASS|FAIL|ERROR|OPEN|SKIP|N/A) |^SIGNOFF|FIGURE" build/ci/$name.log | head -40
 }
 
-# Function checks of the sign-off on release 1.3, release 1.1's patched sources
+# Function checks of the sign-off on release 1.4, release 1.1's patched sources
 step queue_fix_sources make queue-fix-src
-step signoff_function signoff run signoff/hit_concentrator_compact.toml --only lock,design,bench,mutants,coverage
+step signoff_function signoff run signoff/hit_concentrator_spare.toml --only lock,design,bench,mutants,coverage
 
-# Release 1.3 through placement with its floorplan, scan and constraint
-# checks, and the floorplan check's self-test
-step flow make compact-ci-flow
-step floorplan_selftest make compact-floorplan-selftest
+# Release 1.4 through placement with its floorplan, scan and constraint
+# checks against release 1.3's floorplan, the floorplan check's self-test,
+# and its spares against the plan with that check's self-test
+step flow make spare-ci-flow
+step floorplan_selftest make spare-floorplan-selftest
+step spares make spare-count-placed
+step spares_selftest make spare-count-selftest
 
 # Self-test of the flow checks on release 1.0's placed design
 step flow_selftest make check-selftest
 
-# Equivalence of the placed release 1.3 netlist with the patched sources,
+# Equivalence of the placed release 1.4 netlist with the patched sources,
 # and the equivalence self-test on release 1.0's
-step equivalence make compact-equiv-placed
+step equivalence make spare-equiv-placed
 step equivalence_selftest make equiv-selftest
 
-# Capture test of the clock gates' enables on the placed release 1.3
+# Capture test of the clock gates' enables on the placed release 1.4
 # design, and its self-test
-step capture_enables make compact-capture-placed
-step capture_enables_selftest make compact-capture-selftest
+step capture_enables make spare-capture-placed
+step capture_enables_selftest make spare-capture-selftest
 
 # Stepping B touch count on its spoiled inputs
 step touch_selftest make touch-selftest
 
-# Constraints and taps of the placed release 1.3 design
-step early make compact-early
+# Constraints and taps of the placed release 1.4 design
+step early make spare-early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

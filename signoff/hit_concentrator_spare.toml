@@ -8,14 +8,16 @@ include = "signoff/hit_concentrator_spare.limits.toml"
 design = "designs/hit_concentrator_low_power.json"
 patience = 4
 
-# Layout folder, another one for a trial layout (-D flow=FOLDER)
+# Flow folder and the routed layout after its hold round, others for a
+# trial (-D flow=FOLDER -D layout=FOLDER)
 [vars]
 flow = "build/spare/flow"
+layout = "build/spare/hold"
 
 [files]
 synth = "$flow/synth/hit_concentrator.v"
-def = "$flow/final.def"
-gds = "$flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Pin-compatible with release 1.3, so that a later metal-only change fits
 # the same package and the integrator's top

@@ -11,6 +11,7 @@
 # nets that reach several gates. Left unbuffered, they made the tree 0.7 ns
 # later.
 
+# Read the gate pattern and the span in um
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_pattern *
@@ -35,6 +36,7 @@ proc clock_sink {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
 }
 
+# Average the places of a group
 proc sink_centre {sinks} {
     set x 0.0
     set y 0.0
