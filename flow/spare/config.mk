@@ -13,3 +13,7 @@ export PLACE_DENSITY = 0.555
 # Spares after the scan trees, tied and kept from repair
 export POST_GLOBAL_PLACE_TCL = $(SPARE_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SPARE_SCRIPTS)/pre_detail_place.tcl
+
+# Clock trees, with a repeater ahead of each SRAM clock driver whose feed
+# starts far off
+export POST_CTS_TCL = $(SPARE_SCRIPTS)/post_cts.tcl
