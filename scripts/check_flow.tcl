@@ -100,7 +100,10 @@ foreach mode {func shift} {
             "no unconstrained endpoint in func mode ($unconstrained[expr {$unconstrained ? ": [join $names {, }]" : ""}])"
         with_output_to_variable setup { check_setup -verbose }
         set warnings [count_warnings $setup]
-        check [expr {$warnings == 0}] "check_setup clean in func mode ($warnings warnings[expr {$::tied_spares ? ", $::tied_spares pins of tied spares left out" : ""}])"
+        check [expr {$warnings == 0}] "check_setup clean in func mode ($warnings warnings)"
+        if {$::tied_spares} {
+            puts "check_flow: $::tied_spares unclocked pins of tied spares left out"
+        }
         if {$warnings} { puts $setup }
     }
 }
@@ -167,7 +170,10 @@ foreach inst [$block getInsts] {
     if {$inverted || $port ni {scan_enable scan_mode}} { lappend stray [$inst getName] }
 }
 check [expr {$gates > 0 && [llength $stray] == 0}] \
-    "$gates clock gates with their test enable on scan_enable or scan_mode ([llength $stray] not[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}], $spare_gates tied spares left out)"
+    "$gates clock gates with their test enable on scan_enable or scan_mode ([llength $stray] not[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}])"
+if {$spare_gates} {
+    puts "check_flow: $spare_gates tied spare clock gates left out"
+}
 
 if {$failures} {
     puts "check_flow: $failures failed"

@@ -15,8 +15,10 @@ if {$inst eq ""} {
     puts "loose_input: FAIL: no spare XOR in $::env(DATABASE)"
     exit 1
 }
+set input [$inst findITerm A]
 $inst setDoNotTouch 0
-[$inst findITerm A] disconnect
+[$input getNet] setDoNotTouch 0
+$input disconnect
 file mkdir [file dirname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 puts "loose_input: [$inst getName]/A cut from its tie cell in $::env(OUTPUT)"
