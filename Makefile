@@ -238,8 +238,8 @@ handoff-release-1.0: handoff-base handoff-stepping-b
 .PHONY: handoff-spare handoff-release-1.3 handoff-release-1.2 handoff-release-1.1 handoff-compact handoff-compact-stepping-b handoff-low-power handoff-low-power-stepping-b
 handoff-spare: private STAMPS := $(HANDOFF)/stamps
 handoff-spare: private SRAM_LIB = $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
-handoff-spare: spare-hold
-	$(call handoff_views,spare,$(SPARE_HOLD),$(BASE_PERIOD))
+handoff-spare: spare-final
+	$(call handoff_views,spare,$(SPARE_FLOW),$(BASE_PERIOD))
 
 handoff-compact: private STAMPS := $(HANDOFF)/stamps
 handoff-compact: private SRAM_LIB = $(COMPACT_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
@@ -400,10 +400,9 @@ signoff-timing: final
 # each run's figures to runs/signoff.csv). Every step runs, and the target
 # fails at the end if any of them failed.
 # Release 1.4: release 1.3's routed base that its frozen table starts from,
-# the layout with spares and its hold round, the project's own checks and
-# the whole sign-off
+# the layout with spares, the project's own checks and the whole sign-off
 signoff:
-	$(call release_signoff,$(SPARE),compact-final spare-hold spare-checks,spare-signoff-base)
+	$(call release_signoff,$(SPARE),compact-final spare-final spare-checks,spare-signoff-base)
 
 # Release 1.3: the compact layout, stepping B on it, the touch count, the
 # project's own checks and both whole sign-offs
@@ -1029,8 +1028,8 @@ $(addprefix spare-,$(SPARE_STAGES)): spare-%: queue-fix-src
 # over the placement, and the spare islands
 .PHONY: spare-picture spare-congestion-map spare-map
 spare-picture: private SRAM_LEF := $(SPARE_FLOW)/views/$(SRAM).lef
-spare-picture: spare-hold
-	DEF=$(SPARE_HOLD)/final.def IMAGE=$(SPARE)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
+spare-picture: spare-final
+	DEF=$(SPARE_FLOW)/final.def IMAGE=$(SPARE)/layout.png SRAM_LEF=$(SRAM_LEF) ROUTED=1 \
 		$(view_run) scripts/picture.tcl
 
 spare-congestion-map: queue-fix-src
@@ -1040,15 +1039,14 @@ spare-map: spare-grt
 	python3 scripts/spare_map.py $(SPARE_FLOW)/placed.def $(SPARE_FLOW)/views/$(SRAM).lef flow/spare/islands.txt \
 		$(SPARE)/spare_map.png $$(ls -t $(SPARE_FLOW)/orfs/reports/sky130hd/$(TOP)/base/congestion*.rpt | head -1)
 
-# The project's own checks on the release 1.4 layout after its hold round:
-# the netlist and floorplan kept from release 1.3, the cells that the round
-# touched, the spares as planned, equivalence, scan flush and the capture
-# test of the gates' enables, and the targets of the routed flow's database
+# The project's own checks on the release 1.4 layout: the netlist and
+# floorplan kept from release 1.3, the spares as planned, equivalence, scan
+# flush, the capture test of the gates' enables and the targets
 SPARE_DFT := $(SPARE)/dft
 SPARE_PLACED := $(SPARE_FLOW)/orfs/results/sky130hd/$(TOP)/base/3_place.odb
 
 .PHONY: spare-checks spare-netlist spare-ci-flow spare-equiv spare-scan-flush spare-capture spare-targets spare-count
-spare-checks: spare-netlist spare-ci-flow spare-hold-touch spare-count spare-equiv spare-scan-flush spare-capture queue-fix-xcheck spare-targets
+spare-checks: spare-netlist spare-ci-flow spare-count spare-equiv spare-scan-flush spare-capture queue-fix-xcheck spare-targets
 
 # Release 1.3's synthesized netlist, byte for byte
 spare-netlist: compact-synth spare-synth
@@ -1062,15 +1060,15 @@ spare-equiv: private RTL_FILES := $(QUEUE_FIX_RTL)
 spare-equiv: private EQUIV_CLOCK_GATES := as_enables
 spare-equiv: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 spare-equiv:
-	$(call equiv_run,$(SPARE_HOLD)/final.odb,$(SPARE)/equiv)
+	$(call equiv_run,$(SPARE_FLOW)/final.odb,$(SPARE)/equiv)
 
 spare-scan-flush:
-	$(call scan_flush_check,spare-scan-flush,$(SPARE_HOLD)/final.odb,$(SPARE_DFT)/flush)
+	$(call scan_flush_check,spare-scan-flush,$(SPARE_FLOW)/final.odb,$(SPARE_DFT)/flush)
 
 spare-capture: private LOW_POWER_FLOW := $(SPARE_FLOW)
 spare-capture: private CAPTURE_UNUSED := spare_*
 spare-capture:
-	$(call capture_enables_check,spare-capture,$(SPARE_HOLD)/final.odb,$(SPARE_DFT)/capture)
+	$(call capture_enables_check,spare-capture,$(SPARE_FLOW)/final.odb,$(SPARE_DFT)/capture)
 
 spare-targets: private RESULTS := $(SPARE_FLOW)/orfs/results/sky130hd/$(TOP)/base
 spare-targets: private BUILD := $(SPARE_FLOW)
@@ -1085,7 +1083,7 @@ spare-targets:
 spare_count_run = SPARE_PLAN=flow/spare DATABASE=$(1) $(pnr_run) scripts/check_spares.tcl
 
 spare-count:
-	$(call dft_check,spare-count,$(call spare_count_run,$(SPARE_HOLD)/final.odb),$(SPARE_DFT)/count/count.log,^check_spares: PASS)
+	$(call dft_check,spare-count,$(call spare_count_run,$(SPARE_FLOW)/final.odb),$(SPARE_DFT)/count/count.log,^check_spares: PASS)
 
 # The same on the placed design, and its self-test: a spare input cut from
 # its tie cell must fail
@@ -1175,31 +1173,15 @@ spare-study:
 		|| { tail -20 $(SPARE_STUDY_OUT)/study.log; exit 1; }
 	grep '^spare_study:' $(SPARE_STUDY_OUT)/study.log | tail -5
 
-# The last hold misses of the routed release 1.4 layout, mended by one
-# timing round on it at both corners, as stepping B's rounds are
-SPARE_HOLD := $(SPARE)/hold
-
-.PHONY: spare-hold spare-hold-touch
-spare-hold: private STAMPS := $(SPARE)/stamps
-spare-hold: private SYNTH_NETLIST := $(SPARE_FLOW)/synth/$(TOP).v
-spare-hold: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
-spare-hold: export VIEWS_DIR := $(abspath $(SPARE_FLOW)/views)
-spare-hold: spare-final
-	$(call stepping_b_round_on,spare-hold,$(SPARE_FLOW)/final.odb,$(SPARE_HOLD),spare_hold)
-
-# Instances that the round touched in the routed layout
-spare-hold-touch:
-	tclsh scripts/count_touched.tcl $(SPARE_FLOW)/final.def $(SPARE_HOLD)/final.def $(SPARE_HOLD)/touched.txt 3
-
 # Both foreseen changes made with the spares alone on a copy of the routed
 # release 1.4 layout, routed and timed (the test enables join their nearest
 # leaves directly, SPARE_TRIAL_BUFFERS names islands whose buffer they take)
 SPARE_TRIAL := $(SPARE)/trial
 SPARE_TRIAL_BUFFERS ?=
 .PHONY: spare-trial
-spare-trial: spare-hold
+spare-trial: spare-final
 	@mkdir -p $(SPARE_TRIAL)
-	INPUT_DB=$(SPARE_HOLD)/final.odb SRAM_LIB=$(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib CORE_PERIOD=$(BASE_PERIOD) \
+	INPUT_DB=$(SPARE_FLOW)/final.odb SRAM_LIB=$(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib CORE_PERIOD=$(BASE_PERIOD) \
 		OUTPUT_DIR=$(SPARE_TRIAL) TEST_ENABLE_BUFFERS="$(SPARE_TRIAL_BUFFERS)" \
 		$(pnr_run) scripts/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || { tail -20 $(SPARE_TRIAL)/trial.log; exit 1; }
 	grep '^spare_trial:' $(SPARE_TRIAL)/trial.log | tail -8

@@ -8,16 +8,14 @@ include = "signoff/hit_concentrator_spare.limits.toml"
 design = "designs/hit_concentrator_low_power.json"
 patience = 4
 
-# Flow folder and the routed layout after its hold round, others for a
-# trial (-D flow=FOLDER -D layout=FOLDER)
+# Layout folder, another one for a trial layout (-D flow=FOLDER)
 [vars]
 flow = "build/spare/flow"
-layout = "build/spare/hold"
 
 [files]
 synth = "$flow/synth/hit_concentrator.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # Pin-compatible with release 1.3, so that a later metal-only change fits
 # the same package and the integrator's top
