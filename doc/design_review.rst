@@ -582,3 +582,223 @@ the record Release 1.3 compact layout and sign-off in ``runs/``.
      - checked
      - ``make compact-ci-flow`` (eight chains, none across a clock),
        ``make compact-scan-flush``, ``slack`` (hold in ``shift``)
+
+
+Release 1.4
+-----------
+
+The spare plan (section Release 1.4 spare cells of the hit concentrator
+plan) was read by a reviewer who had only the Saloon-HMC block
+implementation specification, the plan and the hit concentrator interface
+specification, and who worked each foreseen change through the nearest
+islands. Findings D1 to D25 are below. The trial is ``scripts/spare_trial.tcl``,
+which makes both foreseen changes on a copy of the routed release 1.4
+database with its spares alone, and the record is Release 1.4 spare cells and
+sign-off in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 8 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - D1
+     - The plan gave no x of a clock pin or island, so no wire of the
+       gated port could be measured.
+     - gap
+     - The plan gives every island's centre and the clock and chip select
+       pins of each port.
+     - fixed
+     - Plan section Islands, ``make spare-count`` (each spare within 60 um
+       of its island's centre)
+   * - D2
+     - The chip select branch to the new inverter had no length, and its
+       diodes no place.
+     - serious
+     - The chip select pin lies 56 um (port 0) and 44 um (port 1) from the
+       clock pin, the inverter taps the net at the SRAM pin, and the kit's
+       diodes stand in the island.
+     - fixed
+     - Plan section Foreseen changes, the trial (wire lengths, antenna)
+   * - D3
+     - The 16 new gates' test enable joins had no leaf, distance or load.
+     - gap
+     - The nearest ``scan_enable`` pin is 4.6 to 21.5 um from each new gate
+       on release 1.3's layout.
+     - fixed
+     - ``make spare-study``, the trial
+   * - D4
+     - The test enable moves were measured on release 1.3, and the buffered
+       joins' slews were those of direct wires.
+     - gap
+     - The trial makes the moves on release 1.4's database. There every gate
+       has a leaf within 17 um and joins it directly, and the trial reports
+       each wire and slew.
+     - checked
+     - The trial
+   * - D5
+     - Setup gain and loss at the SRAM disagree, so the gate's rise and fall
+       delays may differ.
+     - gap
+     - The study and the trial give the rising edge's delay and time the
+       gated ports at ss and ff. The falling edge and the pulse widths at
+       the gated pins were not timed.
+     - open
+     - The next release's ``slack`` and ``clocks``
+   * - D6
+     - Limits and uncertainty of the study's slacks were not stated.
+     - gap
+     - The plan states them once (5% OCV, 0.35 and 0.05 ns of uncertainty,
+       limit 0, and 0.05 ns kept at ff).
+     - fixed
+     - Plan section Gated SRAM clocks
+   * - D7
+     - Hold at ss and in shift mode was not given.
+     - gap
+     - The trial times hold at ff in the functional mode only. Hold at ss
+       and in shift mode is left to the sign-off of the release that makes
+       the change.
+     - open
+     - The next release's ``slack``
+   * - D8
+     - The delay cell for link 5's port 1 named no pin, may stand far from
+       it and may drive the pin itself.
+     - serious
+     - On release 1.4's layout the trial gates all 16 ports and no input
+       falls below 0.05 ns of hold at ff (least 0.063 ns, link 2's port 0),
+       so no delay cell is needed. Where one is, the trial takes the free
+       delay cell that adds the least wire and puts it ahead of the pin's
+       driver, as it did for link 3's port 1 on an earlier layout.
+     - checked
+     - The trial
+   * - D9
+     - Stepping B of the compact die with spares was not placed in the plan,
+       and resizing would change base layers.
+     - gap
+     - Stepping B comes with the next release as a metal-only round, with
+       spare buffers and delay cells alone.
+     - fixed
+     - Plan section Metal-only changes
+   * - D10
+     - The clock targets after the SRAM gating were not checked.
+     - gap
+     - The trial reports each gated pin's arrival and the new clock nets'
+       slews.
+     - checked
+     - The trial
+   * - D11
+     - The read's half cycle, the gating check, the read-to-pin count and
+       the test enables' modes check out.
+     - note
+     -
+     - checked
+     - Plan section Gated SRAM clocks
+   * - D12
+     - The antenna case of each new wire could not be closed from the plan.
+     - gap
+     - The trial routes every new wire and runs the antenna check.
+     - checked
+     - The trial (``check_antennas``)
+   * - D13
+     - Islands stood in the gap columns near the channel mouths.
+     - serious
+     - The merge grid moved east of the gap 2/3 and 6/7 column. The
+       overflow near each island is counted on every layout.
+     - fixed
+     - ``make spare-map`` (overflow within 40 um of an island)
+   * - D14
+     - The islands' pin density and the middle channel's load were not
+       assessed.
+     - gap
+     - Each layout is judged by the congestion map and the overflow near
+       the islands.
+     - checked
+     - ``make spare-congestion-map``, ``make spare-map``
+   * - D15
+     - The islands take the room kept by the merge and the SRAM capture for
+       stepping B.
+     - minor
+     - Stepping B of the compact die with spares is a metal-only round of
+       the next release, which needs no placement room.
+     - fixed
+     - Plan section Metal-only changes
+   * - D16
+     - The reserve held 130 buffers against the queue fix's 193.
+     - serious
+     - Each kit holds two ``buf_4`` and two ``inv_2``, 219 buffers against
+       146 needed with the inverter pairs taken as buffers.
+     - fixed
+     - ``make spare-count``
+   * - D17
+     - The reserve did not cover the queue fix where it stood, by the merge.
+     - serious
+     - The merge islands hold three kits each. The 20 kits within 400 um of
+       the merge hold its 40 new flops, and the 36 within 700 um hold 108
+       of its 112 XOR.
+     - fixed
+     - Plan section Reserve
+   * - D18
+     - The class counts did not add up to the patch and the inverters for
+       inverted inputs were not counted.
+     - minor
+     - The table gives the patch by class (618 cells) with the 81 inverted
+       inputs.
+     - fixed
+     - Plan section Reserve
+   * - D19
+     - How a fix uses a spare flop was not described, and no check held
+       full scan.
+     - gap
+     - The plan gives the steps, and the floorplan check now fails on a
+       flop that is neither in a chain nor a tied spare.
+     - fixed
+     - ``make spare-ci-flow``, ``make spare-floorplan-selftest``
+   * - D20
+     - The power margin had no source and no layout was judged by it.
+     - serious
+     - The plan gives the goal's source, and section Release 1.4 layouts
+       judges each layout by the sign-off's power.
+     - fixed
+     - ``power`` on each layout, ``goals``
+   * - D21
+     - The 8.7 mW of idle SRAM clock edges disagrees with the power plan's
+       bound of 6 mW for port gates.
+     - minor
+     - The 8.7 mW is release 1.3's record at the workload, the 6 mW a bound
+       from release 1.1's Liberty power. The change's own saving is
+       measured when it is made.
+     - open
+     - The next release's ``power``
+   * - D22
+     - Figures in the text contradicted the tables.
+     - minor
+     - Corrected.
+     - fixed
+     - Plan section Release 1.4 spare cells
+   * - D23
+     - Neither foreseen change was shown to work end to end.
+     - serious
+     - The trial makes both on the routed database, routes and extracts
+       them, and times them at ss and ff, with the router's and the antenna
+       checks clean. The sign-off's antenna and routing checks passed on an
+       earlier layout's trial, and no whole sign-off of a trial was run.
+     - checked
+     - The trial
+   * - D24
+     - The counts add up.
+     - note
+     -
+     - checked
+     - ``make spare-count``
+   * - D25
+     - Wording: island y ranges, unused gate kit clock gate, dead
+       ``scan_mode`` buffers, cell names.
+     - minor
+     - The plan says what each kit cell is for and that the moved gates'
+       ``scan_mode`` buffers are left without loads.
+     - fixed
+     - Plan section Foreseen changes

@@ -2,34 +2,32 @@ Hand-off views
 ==============
 
 The hit concentrator core goes to the chip integrator as one hard block,
-``hit_concentrator``, with a set of views for each revision. In release 1.3
-the base views come from the routed release 1.3 base at 84.0 MHz
-(``build/compact/flow``), and the stepping B views from the stepping B
-database at 87.5 MHz built on it (``build/compact/stepping_b``). Each set
-is read back by the tool that an integrator uses for it, so a view that is
-missing or unreadable stops the build.
+``hit_concentrator``, with a set of views for each revision. In release 1.4
+the views come from the routed release 1.4 layout at 84.0 MHz
+(``build/spare/flow``). Each set is read back by the tool that an integrator
+uses for it, so a view that is missing or unreadable stops the build.
 
 Building the views
 ------------------
 
-You build both sets of release 1.3 with::
+You build release 1.4's set with::
 
     make handoff
 
-or one of them with ``make handoff-compact`` or
-``make handoff-compact-stepping-b``. These run the flow and the stepping B
-round first where their databases are out of date. The views land in
-``build/handoff/compact`` and ``build/handoff/compact_stepping_b``, with
-the logs of every step in ``logs/`` beside them. ``make
-handoff-release-1.2`` builds release 1.2's sets in
-``build/handoff/low_power`` and ``build/handoff/low_power_stepping_b``,
-``make handoff-release-1.1`` release 1.1's in
-``build/handoff/queue_fix`` and ``build/handoff/queue_fix_stepping_b``, and
-``make handoff-release-1.0`` release 1.0's in ``build/handoff/base`` and
-``build/handoff/stepping_b``. A step is redone
-only when its database, scripts or constraints change. The read-back runs
-every time, and each step prints its result lines as it goes. A set takes
-about 3 minutes on 4 threads, of which the read-back takes about 2.
+which is ``make handoff-spare``. It runs the flow first where the database
+is out of date, and the views land in ``build/handoff/spare``, with the logs
+of every step in ``logs/`` beside them. ``make handoff-release-1.3`` builds
+release 1.3's sets in ``build/handoff/compact`` and
+``build/handoff/compact_stepping_b``, ``make handoff-release-1.2`` release
+1.2's in ``build/handoff/low_power`` and
+``build/handoff/low_power_stepping_b``, ``make handoff-release-1.1``
+release 1.1's in ``build/handoff/queue_fix`` and
+``build/handoff/queue_fix_stepping_b``, and ``make handoff-release-1.0``
+release 1.0's in ``build/handoff/base`` and ``build/handoff/stepping_b``. A
+step is redone only when its database, scripts or constraints change. The
+read-back runs every time, and each step prints its result lines as it
+goes. A set takes about 3 minutes on 4 threads, of which the read-back
+takes about 2.
 
 Views
 -----
@@ -73,8 +71,8 @@ reads fail on any warning as well, such as a name that matches nothing.
 Abstract
 --------
 
-The macro is 2537.76 x 1691.84 um in release 1.3 (2770.32 x 1846.88 um in
-releases 1.0 to 1.2). The signal pins lie on met2 (north and
+The macro is 2537.76 x 1691.84 um in releases 1.3 and 1.4 (2770.32 x
+1846.88 um in releases 1.0 to 1.2). The signal pins lie on met2 (north and
 south edges) and met3 (west and east edges), each with its antenna figures.
 ``VDD`` and ``VSS`` are pins made of every met5 strap and ring side over the
 block, and of the 4 um met4 stubs where the met4 straps meet the north and
@@ -97,9 +95,9 @@ A model written with several corners loaded takes the slow corner's
 clock-to-output delays into the fast view, which hides hold misses where the
 block is used. The read-back therefore compares the smallest entry of each
 clock-to-output delay table across the three models and fails unless slow >
-typical > fast holds for every one (308 tables on 77 outputs in both 1.3
-revisions, the fast entry at most 0.36 of the slow one, and at most 0.33 in
-release 1.2). ``make
+typical > fast holds for every one (308 tables on 77 outputs in release
+1.4 and both 1.3 revisions, the fast entry at most 0.34 of the slow one in
+release 1.4, 0.36 in release 1.3 and 0.33 in release 1.2). ``make
 handoff-selftest`` writes a fast model from the slow one and sees this check
 fail, as it sees a truncated model fail the Liberty read.
 
@@ -115,19 +113,23 @@ model does not contain.
 The ports are left undriven while a model is written, because the tool counts
 a clock port's driving cell into every arc. The session prints its worst
 slacks in that state. An undriven input switches faster, so the hold slack
-that it prints at ff is -0.033 ns in release 1.3 and -0.040 ns in release
-1.2 (there ``hit0_data`` into its capture flops), against the positive hold
-slacks of the sign-offs with the ``buf_4`` drivers of the constraints.
+that it prints at ff is +0.005 ns in release 1.4, -0.033 ns in release 1.3
+and -0.040 ns in release 1.2 (there ``hit0_data`` into its capture flops),
+against the positive hold slacks of the sign-offs with the ``buf_4``
+drivers of the constraints.
 
 Netlists and parasitics
 -----------------------
 
-In release 1.3 ``hit_concentrator.v`` holds the 80,283 cells that carry
-logic, antenna diodes and SRAMs included, with 81,755 nets.
-``hit_concentrator.pg.v`` adds the supply pins and the fill and tap cells
-(345,975 instances). The SPEF files are extracted as for the timing models.
-571 cell outputs drive no load (unused SRAM read bits, adder carries and tie
-cell outputs) and have no entry (``runs/excerpts/handoff_compact.txt``).
+In release 1.4 ``hit_concentrator.v`` holds the 81,987 cells that carry
+logic, the 2,257 spares, antenna diodes and SRAMs included, with 81,444
+nets. ``hit_concentrator.pg.v`` adds the supply pins and the fill and tap
+cells (347,232 instances). The SPEF files are extracted as for the timing
+models. 2,608 cell outputs drive no load (the spares' outputs, unused SRAM
+read bits, adder carries and tie cell outputs) and have no entry
+(``runs/excerpts/handoff_spare.txt``). Release 1.3's netlist held 80,283
+cells with 81,755 nets, and 571 unloaded outputs
+(``runs/excerpts/handoff_compact.txt``).
 
 Constraints
 -----------

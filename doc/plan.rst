@@ -2066,22 +2066,44 @@ make each of them with metal alone.
      - The gate's SCE pin cut from its ``scan_mode`` leaf and joined to the
        nearest ``scan_enable`` leaf, with a buffer where that leaf has no
        room
-     - One ``buf_2``, one ``sdlclkp_4`` and two ``diode_2`` beside each of
-       the nine gates
+     - One ``buf_2`` for a long or loaded join, one ``sdlclkp_4`` for a
+       copy of the gate on a split branch, and two ``diode_2`` beside each
+       of the nine gates
 
 Each SRAM clock pin is driven alone by a copy of its clock leaf's driver
 (``sram_clock_driver_0`` to ``_15``), which the flow places at the pin after
 the tree is built. A gated port takes the gate between that driver and the
 pin. The gate's CLK joins the driver's output net, its GCLK drives the pin,
 its GATE is the spare inverter's output, and the inverter's input joins the
-chip select net (``csb0`` or ``csb1``, asserted low), which already ends at
-the SRAM. The gate latches its enable while the clock is low, so the chip
-select must settle before the clock's rising edge at the gate, which is the
-same edge that the SRAM samples it on. Its test enable goes to the nearest
+chip select net (``csb0`` or ``csb1``, asserted low) at the SRAM's own pin.
+The gate latches its enable while the clock is low, so the chip select must
+settle before the clock's rising edge at the gate, which is the same edge
+that the SRAM samples it on. Its test enable goes to the nearest
 ``scan_enable`` leaf, so that the capture test reaches the new enable as it
 reaches the inferred gates'. The gate adds its own delay to that pin's
 clock, and no base layer can balance the tree again. Section Gated SRAM
 clocks gives the timing.
+
+The pins that a gated port needs lie within 60 um of each other on the
+SRAM's corner. Their places are the same on every SRAM of a row, counted
+from the SRAM's west edge (x 90.16, 632.04, 1259.48 and 1839.54 um for
+links 0 to 3 and 4 to 7).
+
+======  ========  ===================  ===================  =============
+Port    Pin       North row (MX)       South row (R0)       Edge
+======  ========  ===================  ===================  =============
+0       ``clk0``  x + 29.24, 1423.74   x + 29.24, 245.00    outer
+0       ``csb0``  x, 1396.54           x, 272.88            west
+1       ``clk1``  x + 450.16, 1027.30  x + 450.16, 641.44   read port
+1       ``csb1``  x + 478.72, 1042.26  x + 478.72, 627.16   east
+======  ========  ===================  ===================  =============
+
+The chip select pin is 56 um from the clock pin on port 0 and 44 um on port
+1, and the island's centre is within 30 um of the clock pin, so the
+inverter's input taps the chip select net within about 110 um and the gated
+net runs under 70 um. On release 1.3's layout the nearest ``scan_enable``
+pin lies 4.6 to 21.5 um from each new gate's place, so every SCE join is
+short.
 
 Each of the nine RTL gates takes its test enable from a leaf of the
 ``scan_mode`` tree. The ``scan_enable`` tree (leaves of at most 16 loads
@@ -2155,153 +2177,192 @@ lifted, before and after the new wire, which is estimated.
      - 1.029
      - 1.038
 
-Seven gates are joined by a wire of at most 16 um. The gates of links 2 and
-3 are about 0.1 mm from the nearest pin, and the framer's leaf already has
-1.03 ns of slew against the 1.5 ns limit, so these three take the spare
-``buf_2`` of their island, fed from the leaf's driver, and the buffer drives
-the gate's SCE pin. The move leaves each ``scan_mode`` leaf buffer without a
-load, but for ``scan_mode_0_6``, which keeps the other of its two, and the
-wire to the buffer's output is removed with it. Both enables are constants
-in every timed mode, so timing does not change.
+On release 1.3's layout seven gates are joined by a wire of at most 16 um.
+The gates of links 2 and 3 are about 0.1 mm from the nearest pin, and the
+framer's leaf already has 1.03 ns of slew against the 1.5 ns limit, so
+there these three would take the spare ``buf_2`` of their island. Release
+1.4 places the RTL gates anew, 0.17 to 0.96 mm from the islands set at
+release 1.3's places, and a ``scan_enable`` leaf lies 4 to 17 um from every
+one of them, so all nine join their nearest leaf directly and the gate kits
+stay in the reserve. The move leaves the ``scan_mode`` leaf buffers without
+loads, and the wires to their outputs are removed with them. Both enables
+are constants in every timed mode, so timing does not change.
 
 Reserve
 ~~~~~~~
 
 Release 1.1's queue fix, the design's one functional change so far, sets the
-size and mix of the reserve for an unforeseen fix. Its patch added 618
-cells, 72 of them flops, by the merge in the middle channel and by each
-link's ring buffer, and its repair round added 190 buffers more. The reserve
-holds each class of that patch at least once over, in a kit of 23 cells that
-is placed the same way everywhere.
+size and mix of the reserve for an unforeseen fix. Its patch added 618 logic
+cells, 72 of them flops, and its repair round 189 more, 97 buffers and 92
+inverters in pairs. A logic kit of 25 cells is placed the same way
+everywhere, and the 73 kits hold every class of the patch at least once
+over. A gate with an inverted input is built from the plain gate and an
+inverter, and an enable flop from a flop and a multiplexer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 26 14 14
+   :widths: 34 14 22 12 18
 
    * - Class in the queue fix
      - Cells
      - Spare cell
      - A kit
-     - All kits
-   * - Exclusive OR
+     - 73 kits, against the need
+   * - Exclusive OR (``xor2``)
      - 112
      - ``xor2_1``
      - 3
-     - 195
-   * - AND, AND with an inverted input, three-input AND
-     - 152
-     - ``and2_1``, ``and3_1``
-     - 3, 1
-     - 195, 65
-   * - Two-input multiplexer, four-input multiplexer as three
-     - 80 + 24
+     - 219 for 112
+   * - AND (``and2``, ``and2b``)
+     - 122
+     - ``and2_1``
+     - 3
+     - 219 for 122
+   * - Three-input AND (``and3``, ``and3b``)
+     - 30
+     - ``and3_1``
+     - 1
+     - 73 for 30
+   * - Multiplexer (``mux2`` 80, ``mux4`` 8 as three each, and the 32
+       enable flops' own)
+     - 88
      - ``mux2_1``
      - 3
-     - 195
-   * - AND-OR
+     - 219 for 136
+   * - AND-OR (``a21o``, ``a21bo``)
      - 72
      - ``a21o_1``
      - 2
-     - 130
-   * - OR, four-input OR
-     - 16, 24
+     - 146 for 72
+   * - OR (``or2``), four-input OR (``or4``)
+     - 24, 24
      - ``or2_1``, ``or4_1``
      - 1, 1
-     - 65, 65
-   * - NOR, NOR with an inverted input
-     - 36
+     - 73 for 24 of each
+   * - NOR (``nor2``, ``nor2b``, ``nor3b``)
+     - 35
      - ``nor2_1``
      - 1
-     - 65
-   * - NAND
-     - 0
-     - ``nand2_1``
-     - 1
-     - 65
-   * - Inverter
+     - 73 for 35
+   * - Inverter, and one for each of the 81 inverted inputs
      - 36
      - ``inv_2``
-     - 1
-     - 65
-   * - Buffer, and the repair round's buffers
-     - 3 + 190
+     - 2
+     - 146 for 117
+   * - Buffer, and the repair round's 97 buffers and 46 inverter pairs
+     - 3
      - ``buf_2``, ``buf_4``
-     - 1, 1
-     - 65, 65
-   * - Scan flop with reset, scan flop with enable (a flop and a
-       multiplexer)
+     - 1, 2
+     - 219 for 146
+   * - Scan flop with reset (``sdfrtp``), with enable (``sedfxtp``)
      - 40, 32
      - ``sdfrtp_1``
      - 2
-     - 130
+     - 146 for 72
+   * - NAND
+     - none
+     - ``nand2_1``
+     - 1
+     - 73
    * - Antenna diode
      - none
      - ``diode_2``
      - 2
-     - 130
+     - 146
 
-A metal-only fix reaches spares within a few hundred micrometres, so it
-needs fewer repair buffers than a fix placed and routed anew, and the 130
-buffers and the SRAM and gate kits' buffers and delay cells stand for the
-repair round.
+The patch placed the queue gate, the close count, the sequence store and
+the budget report by the merge, and each link's pending mask (4 flops, a
+lowest-quarter select and two multiplexers) by its ring buffer. The merge
+region therefore carries three kits an island. On release 1.3's placement
+the merge's cells centre on x 1826, y 863 um. The 20 kits within 400 um of
+that point hold 40 flops, 60 XOR and 60 multiplexers, as many flops as the
+merge's part of the patch added, and the 36 kits within 700 um hold 108 XOR.
+The four XOR short of the patch's 112 are each built from a multiplexer and
+an inverter, of which those kits keep more than enough. A link's pending mask takes the flops and multiplexers of its
+read port's SRAM kit island and of its clock gate island, four flops and six
+multiplexers in all.
 
 Islands
 ~~~~~~~
 
-The kits stand in 57 islands. An island's cells are set down in a cluster
-four rows deep around its centre and legalized with the rest of the
-placement, and its inputs are tied by its own ``conb_1`` cells, at most 16
-inputs to one, each with a site clear on either side.
+The kits stand in 57 islands, whose centres are below in die coordinates
+(``flow/spare/islands.txt``, with the kits in ``flow/spare/kits.txt``). An
+island's cells are set down in a cluster four rows deep around its centre
+and legalized with the rest of the placement, and its inputs are tied by its
+own ``conb_1`` cells, at most 16 inputs to one, each with a site clear on
+either side. The SRAM port islands stand 16 to 27 um outside the clock pin's
+edge, beside the pin. The clock gate islands stand within 20 um of release
+1.3's place of each RTL gate. The merge islands form a grid east of the gap
+2/3 and 6/7 column, clear of the mouths of those gaps, and the rest stand
+by their units or in the channels and strips that no island above reaches
+within 300 um. Link 3's input stage lies in the west strip, and its island
+with it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 14 54
+========  ============================  ========  ========  ======================
+Island    Region                        x (um)    y (um)    Kits
+========  ============================  ========  ========  ======================
+s0p0      SRAM clock pin                134       1441      logic, sram
+s0p1      SRAM clock pin                525       1011      logic, sram
+s1p0      SRAM clock pin                676       1441      logic, sram
+s1p1      SRAM clock pin                1067      1011      logic, sram
+s2p0      SRAM clock pin                1304      1452      logic, sram
+s2p1      SRAM clock pin                1695      1011      logic, sram
+s3p0      SRAM clock pin                1884      1452      logic, sram
+s3p1      SRAM clock pin                2250      1005      logic, sram
+s4p0      SRAM clock pin                134       229       logic, sram
+s4p1      SRAM clock pin                525       659       logic, sram
+s5p0      SRAM clock pin                676       229       logic, sram
+s5p1      SRAM clock pin                1067      659       logic, sram
+s6p0      SRAM clock pin                1304      229       logic, sram
+s6p1      SRAM clock pin                1695      659       logic, sram
+s7p0      SRAM clock pin                1884      229       logic, sram
+s7p1      SRAM clock pin                2275      659       logic, sram
+g0        RTL clock gate                550       990       logic, gate
+g1        RTL clock gate                705       935       logic, gate
+g2        RTL clock gate                1150      1090      logic, gate
+g3        RTL clock gate                1195      1190      logic, gate
+g4        RTL clock gate                900       190       logic, gate
+g5        RTL clock gate                1345      190       logic, gate
+g6        RTL clock gate                1605      705       logic, gate
+g7        RTL clock gate                1645      800       logic, gate
+gf        RTL clock gate                1925      790       logic, gate
+m0        Merge and framer              1870      700       3 logic
+m1        Merge and framer              1990      700       3 logic
+m2        Merge and framer              2110      700       3 logic
+m3        Merge and framer              2230      700       3 logic
+m4        Merge and framer              1870      930       3 logic
+m5        Merge and framer              1990      930       3 logic
+m6        Merge and framer              2110      930       3 logic
+m7        Merge and framer              2230      930       3 logic
+r0        Prefetch and readout          120       830       logic
+r1        Prefetch and readout          380       830       logic
+r2        Prefetch and readout          900       830       logic
+w0        Window budget                 1200      760       logic
+w1        Window budget                 1330      900       logic
+w2        Window budget                 1460      760       logic
+a0        AHB-Lite and register file    2000      1560      logic
+a1        AHB-Lite and register file    2200      1600      logic
+a2        AHB-Lite and register file    2430      1300      logic
+a3        AHB-Lite and register file    2430      800       logic
+l0        Link input stage              254       1542      logic
+l1        Link input stage              548       1580      logic
+l2        Link input stage              872       1531      logic
+l3        Link input stage              45        1200      logic
+l4        Link input stage              498       117       logic
+l5        Link input stage              1476      93        logic
+l6        Link input stage              1795      97        logic
+l7        Link input stage              2090      106       logic
+n0        North channel                 1100      1600      logic
+n1        North channel                 1550      1600      logic
+c0        South channel                 1100      120       logic
+x0        West strip                    45        450       logic
+e0        East strip                    2430      450       logic
+e1        East strip                    2430      150       logic
+========  ============================  ========  ========  ======================
 
-   * - Region
-     - Islands
-     - Kits
-     - Where
-   * - Each SRAM's clock pins
-     - 16
-     - 16 logic, 16 SRAM
-     - 16 um outside the pin's edge, beside the pin (north row clk0 at y
-       1441 to 1452, clk1 at 1005 to 1011; south row clk0 at 229, clk1 at
-       659)
-   * - The nine RTL clock gates
-     - 9
-     - 9 logic, 9 gate
-     - within 20 um of release 1.3's place of each gate
-   * - Merge and framer
-     - 8
-     - 16 logic
-     - a grid of 140 um by 230 um in the middle channel east of link 6
-       (x 1780 to 2200, y 700 and 930)
-   * - Window budget
-     - 3
-     - 3 logic
-     - middle channel, x 1200 to 1460
-   * - Prefetch and readout
-     - 3
-     - 3 logic
-     - middle channel, x 120, 380 and 900
-   * - AHB-Lite slave and register file
-     - 4
-     - 4 logic
-     - north channel by the AHB-Lite pins and the east strip
-   * - Links' input stages
-     - 8
-     - 8 logic
-     - at each link's hit FIFO in the north and south channels
-   * - Channels and strips
-     - 6
-     - 6 logic
-     - where no island above lies within 300 um
-
-``flow/spare/islands.txt`` and ``flow/spare/kits.txt`` hold the places and
-the kits. On release 1.3's placement, half the logic cells lie within 114 um
-of an island's centre, 90% within 197 um and every one within 321 um, so a
-fix anywhere has a kit within about 0.3 mm. Link 3's hit FIFO sits in the
-west strip, so its island does too.
+On release 1.3's placement, half the logic cells lie within 115 um of an
+island's centre, 90% within 197 um and every one within 321 um, so a fix
+anywhere has a kit within about 0.3 mm.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -2309,8 +2370,19 @@ Metal-only changes
 A change is made on the routed database of the release. The spare's inputs
 are cut from their tie net and joined to the new signals, the old pins are
 cut and joined to the spare's output, and only the nets whose pins changed
-are routed again. The tree builder and repair are not run, and the cells
-stay where they are.
+are routed again. The tree builder, placement and repair are not run, so no
+cell moves or changes its size. Timing is then repaired, where it must be,
+with spare buffers and delay cells alone. This holds for stepping B of the
+compact die with spares too, which comes with the next release as a
+metal-only round on release 1.4's base, since resizing a cell would change
+its base layers.
+
+A spare flop that a fix uses joins the nearest ``core_clk`` leaf of its
+unit's clock, as release 1.1's 72 flops did, and the reset and
+``scan_enable`` nets of its neighbours. It is stitched into the nearest
+chain of its clock, so that full scan holds. The chain checks and the scan
+flush count only the flops that are in use, and ``make spare-count`` holds
+every unused spare to its master, its island and its tie.
 
 A new wire can break the antenna rule at the gate that it reaches, and no
 diode can be added. Three ways stand in for one. Each kit has two spare
@@ -2318,20 +2390,25 @@ diodes, which are joined to a long net beside the gate that it reaches. A
 long net can be split by a spare buffer of the same island, which divides
 its wire between two gates. The router can take the last stretch to a gate
 on a higher metal, so that the lower metal joined to the gate during
-etching stays short. The SRAM kits carry their diodes beside the clock and
-chip select pins, whose run-time LEF gives 0.06 um\ :sup:`2` of gate area.
+etching stays short. The SRAM kit's diodes stand within 60 um of the clock
+and chip select pins of their port, whose run-time LEF gives
+0.06 um\ :sup:`2` of gate area, and every new wire of a gated port is
+shorter than that.
 
 A spare clock gate joins the tree as a clock cell. The net between the
 port's clock driver and its gate is short, so the driver's load changes by
 the difference between the gate's CLK pin and the SRAM's clock pin. The
-gated net runs from the gate to the pin, within 30 um.
+gated net runs from the gate to the pin, within 30 um. ``scripts/spare_trial.tcl``
+makes both foreseen changes on a copy of a routed release 1.4 database with
+these steps and reports the wires, the antenna check and the timing.
 
 Cost
 ~~~~
 
-The spares as placed in release 1.4 (``make spare-count``) are 1,879
-cells of 15,397 um\ :sup:`2`, of which 252 are tie cells. That is 0.37% of
-the core, so utilization rises by about 0.4 points.
+The spares as placed in release 1.4 (``make spare-count``) are 2,257 cells
+of 18,041 um\ :sup:`2`, of which 300 are tie cells. That is 0.43% of the
+core, so utilization rises by about 0.4 points. The floorplan's utilization
+of 55.0% does not change, since the spares come after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -2340,28 +2417,28 @@ the core, so utilization rises by about 0.4 points.
    * - Figure
      - Per kit
      - All spares
-   * - Logic kit (23 cells)
-     - 205.5 um\ :sup:`2`
-     - 65 kits, 13,358 um\ :sup:`2` with their tie cells
+   * - Logic kit (25 cells)
+     - 216.5 um\ :sup:`2`
+     - 73 kits, 15,802 um\ :sup:`2`
    * - SRAM kit (6 cells)
-     - 47.5 um\ :sup:`2`
-     - 16 kits
+     - 51.3 um\ :sup:`2`
+     - 16 kits, 821 um\ :sup:`2`
    * - Gate kit (4 cells)
-     - 28.8 um\ :sup:`2`
-     - 9 kits
-   * - Tie nets
-     - at most 16 inputs
-     - 252 nets, 10.2 mm of wire, none over 98 um
-   * - Leakage at typical (Liberty)
-     -
-     - 7.8 nW
+     - 32.5 um\ :sup:`2`
+     - 9 kits, 293 um\ :sup:`2`
+   * - Tie cells
+     - at most 16 inputs each
+     - 300 cells, 1,126 um\ :sup:`2`, 300 nets of 12.8 mm, none over
+       104 um
 
-The spares draw no switching power, since every input is a constant, and
-their leakage is under a microwatt. The power goal leaves release 1.4 only
-0.26 mW over release 1.3's 108.34 mW, so what counts is how the islands move
-the logic and the clock tree, which section Release 1.4 layouts judges by the
-sign-off's power check. The tie nets stay inside their islands on met1 and
-met2. The islands are kept off the channel mouths and the SRAM corners
+The spares draw no switching power, since every input is a constant. The
+sign-off reads about 0.9 nW of leakage a cell on this design (0.08 mW for
+80,000 cells), so the spares add about 2 uW. The power goal, no more than
+release 1.2's 108.6 mW on the same workload as for release 1.3, leaves
+release 1.4 only 0.26 mW over release 1.3's 108.34 mW. What counts is how
+the islands move the logic and the clock tree, and section Release 1.4
+layouts judges that by the sign-off's power check. The tie nets stay inside
+their islands on met1 and met2. The islands are kept off the SRAM corners
 where release 1.3's router overflowed, and ``scripts/spare_map.py`` counts
 the overflow within 40 um of each island.
 
@@ -2370,9 +2447,13 @@ Gated SRAM clocks
 
 Each port was gated alone on release 1.3's routed layout, with its sign-off
 parasitics for the nets that do not change and estimated wires for those
-that do (``scripts/spare_study.tcl``), at 11.904 ns. The gate and inverter
-fit on free sites within 20 um of the clock pin. The SRAM has a typical
-view only, so every figure at an SRAM pin is an estimate.
+that do (``scripts/spare_study.tcl``), at 11.904 ns. Slacks are those of
+the functional constraints, with 5% OCV and 0.35 ns of setup and 0.05 ns of
+hold uncertainty on ``core_clk``, against a limit of 0. The plan keeps a
+further 0.05 ns of hold at ff for the layout's own spread. Gate delays are
+the rising edge's, without derating. The gate and inverter fit on free sites
+within 20 um of the clock pin. The SRAM has a typical view only, so every
+figure at an SRAM pin is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -2412,7 +2493,7 @@ view only, so every figure at an SRAM pin is an estimate.
      - 0.013
      - link 5 port 1
      -
-     - 0.05 with margin
+     - 0, and 0.05 kept
    * - Setup from the read data (loss)
      - 0.296
      - 0.336
@@ -2437,16 +2518,196 @@ view only, so every figure at an SRAM pin is an estimate.
 
 Port 0 drives no timed path from its read data, since the write port's
 outputs are unused. The read from port 1 loses the gate's delay at ss and
-keeps at least 3.2 ns at 11.904 ns and 3.0 ns at 11.428 ns. The gating
+keeps at least 3.20 ns at 11.904 ns and 2.96 ns at 11.428 ns. The gating
 check has more than 8 ns of setup, because the chip select settles early in
 the cycle. Hold at the port's inputs falls by up to 0.096 ns, and every port
 keeps at least 0.09 ns but link 5's port 1, whose input hold falls to
 0.013 ns. That port takes a spare ``dlygate4sd3_1`` on its failing input
 (0.35 ns at ff and about 1 ns at ss, against 10.1 ns of setup there), and
 the second delay cell of each SRAM kit stands for the same on another port
-of a different layout. Release 1.4's own layout moves these figures a
-little, so its change is timed again on its own routed database before any
-mask is made.
+of a different layout.
+
+The trial (``make spare-trial``, ``scripts/spare_trial.tcl``) makes both
+changes on a copy of release 1.4's routed layout with its spares alone,
+routes the 112 changed nets and extracts them with the kit's rules. The
+router leaves no violation and the antenna check none. The gates add 0.30
+to 0.35 ns at ss and 0.09 to 0.10 ns at ff, and no gated input falls below
+0.05 ns of hold at ff (the least is 0.063 ns, link 2's port 0), so no delay
+cell is needed on this layout. The read from link 3's port 1 keeps 2.27 ns
+of setup, the gating checks at least 5.73 ns of setup and 0.23 ns of hold,
+and the design's setup stays at 0.553 ns at ss. On an earlier layout link
+3's port 1 fell to 0.029 ns, and the trial mended it with the delay cell
+that adds the least wire, three stages ahead of the pin's driver.
+
+Release 1.4 layouts
+~~~~~~~~~~~~~~~~~~~
+
+Every layout starts from release 1.3's floorplan and global placement, to
+which the spares are added, and was judged at global routing by the router's
+last report and the congestion map (``make spare-congestion-map``), then by
+the sign-off's power and timing checks alone on the routed layout. Layouts 1
+to 4 and 6 to 8 are at the kits and islands named in the table; the
+release's are those of sections Reserve and Islands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 14 12 22
+
+   * - Layout
+     - Change
+     - Overflow (tracks)
+     - Insertion at ss (ns)
+     - Clock wire (mm)
+     - Power (clock), setup, hold
+   * - 1
+     - 48 islands, 1,428 spares, density 0.55
+     - 77
+     - 3.72 to 3.94
+     - 311
+     - 107.39 mW (24.65), +0.895, +0.096 ns
+   * - 2
+     - four islands moved off release 1.3's overflow spots
+     - 94
+     - 4.50 to 4.74
+     - 311
+     - not run
+   * - 3
+     - 57 islands, 1,879 spares
+     - 77
+     - 3.24 to 3.43
+     - 317
+     - 109.11 mW (26.27), and the spare flops' clocks left untied
+   * - 4
+     - the spare flops' and gates' clocks tied
+     - 82
+     - 3.90 to 4.12
+     - 316
+     - not run
+   * - 5
+     - density 0.555
+     - 14
+     - 3.72 to 3.92
+     - 304
+     - lost when the disk filled
+   * - 6
+     - release kits and islands, density 0.555
+     - 16
+     - 3.57 to 3.75
+     - 299
+     - 108.50 mW (25.64), +0.628, -0.054 ns at ss
+   * - 7
+     - as 6, density 0.5525
+     - 85
+     - 3.30 to 3.50
+     - 305
+     - 107.70 mW (24.84), +1.256, +0.104 ns
+   * - 8
+     - as 6, density 0.5575
+     - 1,539
+     - 3.73 to 3.94
+     - 304
+     - 109.31 mW (26.42), +0.805, +0.095 ns
+   * - 9
+     - as 6, with repeaters ahead of five SRAM clock drivers
+     - 35
+     - 3.57 to 3.75
+     - 299
+     - 108.53 mW (25.66), +0.577, +0.079 ns
+
+Density decided the overflow more than the islands did. At 0.55 the four
+spared layouts left 77 to 94 tracks, against release 1.3's 72, in release
+1.3's spots at link 3's corners and in the north channel above links 2 and
+3, where no island stood (layout 2 moved four islands off them and did
+worse). At 0.555 five layouts, with and without copies, left 10 to 24
+tracks, while 0.5525 left 85
+and 0.5575 broke down at over 800, so the release takes 0.555 and its
+overflow is a figure of that one placement rather than a margin. The power
+of the spared layouts spread over 1.7 mW with the clock tree alone (24.65
+to 26.27 mW for the clock network), more than the goal's margin, so each
+layout is judged by the sign-off's power check.
+
+Layout 6 met its setup and power limits, but one path missed hold at ss
+and tt by up to 0.054 ns, link 3's read address register to the SRAM's
+``addr1[5]``, and the sign-off's electrical check found 3.1 ns of slew at ss
+on the net that feeds that SRAM's clock driver. The flow copies each SRAM
+pin's leaf driver beside the pin and hangs the copy on the level above,
+which the tree builder sized for its own loads, and here that net ran
+0.83 mm from its buffer to the copy. The slow edge made the SRAM's clock
+late at ss and so cost the hold. Layout 9 is layout 6 with a repeater
+(``clkbuf_8``) at the source of every such feed longer than 300 um, five of
+them, and it is the release. A timing round on it found +0.323 ns of hold
+at ss and +0.105 ns at ff before any repair, so the release needs no ECO.
+
+Clock gate copies
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's record found that a copy of each wide clock gate for each
+group of its registers cut the core clock's wire by 10%. On release 1.4 the
+copies (``flow/spare/clock_gate_copies.tcl``, which a revision turns on with
+``CLOCK_GATE_COPIES``) were judged on three near placements, each with and
+without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Density
+     - Copies
+     - Overflow (tracks)
+     - Insertion at ss (ns)
+     - Clock wire (mm)
+     - Clock network, total power (mW)
+   * - 0.5525
+     - none
+     - 85
+     - 3.30 to 3.50
+     - 305
+     - 24.84, 107.70
+   * - 0.5525
+     - 67
+     - 38
+     - 2.84 to 3.06
+     - 260
+     - 23.65, 106.63
+   * - 0.555
+     - none
+     - 16
+     - 3.57 to 3.75
+     - 299
+     - 25.64, 108.50
+   * - 0.555
+     - 63
+     - 10
+     - 3.57 to 3.79
+     - 276
+     - 26.11, 109.01
+   * - 0.5575
+     - none
+     - 1,539
+     - 3.73 to 3.94
+     - 304
+     - 26.42, 109.31
+   * - 0.5575
+     - 54
+     - 848
+     - 4.23 to 4.45
+     - 272
+     - 25.52, 108.33
+
+A first series on layout 3's kits, at densities 0.545, 0.55 and 0.555,
+gave the same picture. Over the six pairs the copies took 8 to 18% off the
+clock wire and lowered the clock network's power in five, by 0.90 to 2.62
+mW, and raised it in one, by 0.47 mW at 0.555, the release's density.
+Insertion moved by less than between placements (2.84 to 4.45 ns with
+copies, 3.24 to 4.20 ns without). The copies are not adopted. They add
+clock gates that the synthesized netlist does not have. The sign-off's
+equivalence check passed on the layout at 0.5525 with them, but the
+project's own check, which CI runs on every placed netlist, pairs each
+register of the layout with one of the RTL in its strict mode and left 913
+registers without a partner, so it ended undecided. That proof would be
+lost, and at the density that keeps the overflow down the copies saved no
+power. The release keeps the gates as synthesized and meets its power goal
+without them.
 
 Verification
 ------------
