@@ -518,6 +518,15 @@ compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER=/path/to/the/other/build"; exit 1; }
 	python3 scripts/compare_builds.py build $(OTHER) $(COMPARED_FILES)
 
+# The same for release 1.4's netlist and layout, and the release 1.3 base
+# that its frozen table starts from
+SPARE_COMPARED_FILES := spare/flow/synth/hit_concentrator.v spare/flow/final.def spare/flow/final.gds \
+	compact/flow/final.def compact/flow/final.gds
+.PHONY: compare-builds-spare
+compare-builds-spare:
+	@test -n "$(OTHER)" || { echo "compare-builds-spare: give OTHER=/path/to/the/other/build"; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER) $(SPARE_COMPARED_FILES)
+
 # The same for release 1.3's netlist and layouts alone
 COMPACT_COMPARED_FILES := compact/flow/synth/hit_concentrator.v compact/flow/final.def compact/flow/final.gds \
 	compact/stepping_b/final.def compact/stepping_b/final.gds
