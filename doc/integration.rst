@@ -3,8 +3,8 @@ Hit concentrator integration notes
 
 The hit concentrator core is one flat hard block (``hit_concentrator``) in
 sky130A with the ``sky130_fd_sc_hd`` cells and eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. In release 1.3 the die is a
-2537.76 x 1691.84 um rectangle (releases 1.0 to 1.2: 2770.32 x 1846.88 um)
+``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. In releases 1.3 and 1.4 the die
+is a 2537.76 x 1691.84 um rectangle (releases 1.0 to 1.2: 2770.32 x 1846.88 um)
 with signal pins on all four edges, one supply domain (``VDD`` and ``VSS``)
 and three asynchronous clocks. You place it inside the pad ring with the
 hit link receivers to the west and south, the serializer to the east, and
@@ -13,17 +13,47 @@ north. The behaviour at the ports and registers is given in the hit
 concentrator interface specification, and the design behind it in the hit
 concentrator plan.
 
-The figures in these notes come from the whole sign-off of each release 1.3
-revision in the clean ``make signoff`` of commit 914ce1f (record Release
-1.3 compact layout and sign-off in ``runs/``), where they differ from
-release 1.2. Release 1.2's own figures stand in its record, and those of
-releases 1.1 and 1.0 in theirs.
+Release 1.4's figures come from its whole sign-off in the clean ``make signoff``
+of commit 58e15c9 (record Release 1.4 spare cells
+and sign-off in ``runs/``). The other figures in these notes come from the
+whole sign-off of each release 1.3 revision in the clean ``make signoff``
+of commit 914ce1f (record Release 1.3 compact layout and sign-off), where
+they differ from release 1.2. Release 1.2's own figures stand in its
+record, and those of releases 1.1 and 1.0 in theirs.
 
 Figures that rest on the SRAM's typical-only view are estimates. This holds
 for the power and IR drop figures, and for every timing arc through an SRAM,
 because the SRAM's delays at the slow and fast corners are its typical
 delays derated by 10%.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function and netlist on release 1.3's die,
+with spare cells through the core for later changes of metal only. It is
+pin-compatible with release 1.3. You place it in the same spot of your
+floorplan and route to the same pins, and nothing at the block's boundary
+changes.
+
+* The outline, every signal pin's edge, layer, place and order, the supply
+  pins, the SRAM places and the supply grid are release 1.3's. The sign-off
+  holds pins, pin order and outline to release 1.3's routed base (its
+  ``frozen`` check), and ``make spare-ci-flow`` holds the SRAMs' places and
+  orientations and every strap, ring and rail of both supplies to release
+  1.3's floorplan.
+* The registers, the frame format, the clock gates and the scan chains'
+  lengths and ports are release 1.3's. The chains are stitched again by
+  location, so your test patterns must come from the release 1.4 netlist.
+* Time the chip with release 1.4's hand-off views. On ``core_clk`` the mean
+  arrival at the flops is 3.799 ns at ss_100C_1v60 (release 1.3:
+  3.992 ns).
+* The 2,257 spare cells are tied and drive nothing. They draw no switching
+  power, and the netlist carries them as ``spare_*`` instances.
+
+Release 1.4 has no stepping B. Stepping B of the compact die with spares
+comes with the next release, as a change of metal only on release 1.4's
+base layers.
 
 Release 1.3
 -----------
@@ -57,6 +87,7 @@ Release 1.0                     158.8 mW        162.3 mW
 Release 1.1                     159.3 mW        162.8 mW
 Release 1.2                     108.6 mW        109.9 mW
 Release 1.3                     108.3 mW        109.7 mW
+Release 1.4                     108.5 mW        none
 ==============================  ==============  ==============
 
 
@@ -83,6 +114,11 @@ What changes for you is timing and test:
 
 Revisions and hand-off views
 ----------------------------
+
+Release 1.4 is delivered as one revision at 84.0 MHz (11.904 ns), built by
+``make spare-final`` into ``build/spare/flow``, with its views in
+``build/handoff/spare`` from ``make handoff``. Its SLOTS register takes its
+reset value of 60, as release 1.3's base does.
 
 Two revisions are delivered in release 1.3. They share the function, the
 floorplan, the SRAM placement, the pins, the power grid and the clock tree,

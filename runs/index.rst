@@ -261,3 +261,67 @@ with no violation in every routed run.
      - routing kept
      - 0
      - 0 instances touched, 109.7 mW
+   * - ``spare_release.rst`` (release 1.4 layout 1, 48 islands, density 0.55)
+     - working tree before e22ce66
+     - GDS, ``--only power,slack``
+     - +0.895
+     - 0
+     - +0.096
+     - 77 (last report)
+     - 0
+     - 988,046, 107.39 mW
+   * - ``spare_release.rst`` (layout 3, 57 islands)
+     - e22ce66
+     - GDS, ``--only power`` and an ``--only`` group run that found the
+       spare clocks untied and a slew miss
+     - +0.581
+     - 0
+     - +0.125
+     - 77 (last report)
+     - 0
+     - 109.11 mW
+   * - ``spare_release.rst`` (layouts 2, 4 and 5)
+     - before e22ce66, and e22ce66 with the spare clocks tied
+     - global routing
+     -
+     -
+     -
+     - 94, 82 and 14
+     -
+     -
+   * - ``spare_release.rst`` (layout 6, release kits, density 0.555)
+     - 374f62d
+     - GDS, ``--only power,slack``
+     - +0.628
+     - 0
+     - -0.054 at ss
+     - 16 (last report)
+     - 0
+     - 108.50 mW
+   * - ``spare_release.rst`` (layouts 7 and 8, densities 0.5525 and 0.5575)
+     - 374f62d
+     - GDS, ``--only power,slack``
+     - +1.256, +0.805
+     - 0
+     - +0.104, +0.095
+     - 85 and 1,539
+     - 0
+     - 107.70 and 109.31 mW
+   * - ``spare_release.rst`` (clock gate copies, six pairs)
+     - e22ce66 (first series), 374f62d
+     - GDS, ``--only power,slack`` and ``--only power``
+     - +0.58 to +1.49
+     - 0
+     - +0.08 to +0.13
+     - 10 to 1,539
+     - 0
+     - 106.26 to 110.26 mW
+   * - ``spare_release.rst`` (layout 9, SRAM clock repeaters, the release)
+     - 58e15c9
+     - GDS, ``--only power,slack,electrical,clocks``
+     - +0.577
+     - 0
+     - +0.079
+     - 35 (last report)
+     - 0
+     - 108.53 mW

@@ -15,6 +15,22 @@ hit_concentrator,setup_slack_ns,0.915887
 hit_concentrator,synth_cells,71824
 hit_concentrator,timed_endpoints,95260
 hit_concentrator,wire_length_um,6.12883e+06
+hit_concentrator_compact,bench_frame_hits,60
+hit_concentrator_compact,bench_load_end_ns,19906
+hit_concentrator_compact,bench_load_start_ns,4787
+hit_concentrator_compact,cell_area_um2,989238
+hit_concentrator_compact,core_area_um2,4.20379e+06
+hit_concentrator_compact,die_area_um2,4.29348e+06
+hit_concentrator_compact,excepted_endpoints,1614
+hit_concentrator_compact,exceptions,15
+hit_concentrator_compact,hold_slack_ns,0.104694
+hit_concentrator_compact,max_delays_ns,10
+hit_concentrator_compact,period_ns,11.904
+hit_concentrator_compact,power_mw,108.336
+hit_concentrator_compact,setup_slack_ns,1.44365
+hit_concentrator_compact,synth_cells,64972
+hit_concentrator_compact,timed_endpoints,89496
+hit_concentrator_compact,wire_length_um,5.60076e+06
 hit_concentrator_low_power,bench_frame_hits,60
 hit_concentrator_low_power,bench_load_end_ns,19906
 hit_concentrator_low_power,bench_load_start_ns,4787
@@ -47,6 +63,22 @@ hit_concentrator_queue_fix,setup_slack_ns,0.538974
 hit_concentrator_queue_fix,synth_cells,71604
 hit_concentrator_queue_fix,timed_endpoints,95652
 hit_concentrator_queue_fix,wire_length_um,6.26596e+06
+hit_concentrator_spare,bench_frame_hits,60
+hit_concentrator_spare,bench_load_end_ns,19906
+hit_concentrator_spare,bench_load_start_ns,4787
+hit_concentrator_spare,cell_area_um2,996996
+hit_concentrator_spare,core_area_um2,4.20379e+06
+hit_concentrator_spare,die_area_um2,4.29348e+06
+hit_concentrator_spare,excepted_endpoints,1614
+hit_concentrator_spare,exceptions,15
+hit_concentrator_spare,hold_slack_ns,0.079197
+hit_concentrator_spare,max_delays_ns,10
+hit_concentrator_spare,period_ns,11.904
+hit_concentrator_spare,power_mw,108.527
+hit_concentrator_spare,setup_slack_ns,0.576964
+hit_concentrator_spare,synth_cells,64972
+hit_concentrator_spare,timed_endpoints,89496
+hit_concentrator_spare,wire_length_um,5.72711e+06
 hit_concentrator_stepping_b,bench_frame_hits,63
 hit_concentrator_stepping_b,bench_load_end_ns,19906
 hit_concentrator_stepping_b,bench_load_start_ns,4787
@@ -63,6 +95,22 @@ hit_concentrator_stepping_b,setup_slack_ns,0.439887
 hit_concentrator_stepping_b,synth_cells,71824
 hit_concentrator_stepping_b,timed_endpoints,95260
 hit_concentrator_stepping_b,wire_length_um,6.1289e+06
+hit_concentrator_stepping_b_compact,bench_frame_hits,63
+hit_concentrator_stepping_b_compact,bench_load_end_ns,19906
+hit_concentrator_stepping_b_compact,bench_load_start_ns,4787
+hit_concentrator_stepping_b_compact,cell_area_um2,989238
+hit_concentrator_stepping_b_compact,core_area_um2,4.20379e+06
+hit_concentrator_stepping_b_compact,die_area_um2,4.29348e+06
+hit_concentrator_stepping_b_compact,excepted_endpoints,1614
+hit_concentrator_stepping_b_compact,exceptions,15
+hit_concentrator_stepping_b_compact,hold_slack_ns,0.104694
+hit_concentrator_stepping_b_compact,max_delays_ns,10
+hit_concentrator_stepping_b_compact,period_ns,11.428
+hit_concentrator_stepping_b_compact,power_mw,109.684
+hit_concentrator_stepping_b_compact,setup_slack_ns,0.967648
+hit_concentrator_stepping_b_compact,synth_cells,64972
+hit_concentrator_stepping_b_compact,timed_endpoints,89496
+hit_concentrator_stepping_b_compact,wire_length_um,5.60076e+06
 hit_concentrator_stepping_b_low_power,bench_frame_hits,63
 hit_concentrator_stepping_b_low_power,bench_load_end_ns,19906
 hit_concentrator_stepping_b_low_power,bench_load_start_ns,4787
@@ -95,35 +143,3 @@ hit_concentrator_stepping_b_queue_fix,setup_slack_ns,0.238114
 hit_concentrator_stepping_b_queue_fix,synth_cells,71604
 hit_concentrator_stepping_b_queue_fix,timed_endpoints,95652
 hit_concentrator_stepping_b_queue_fix,wire_length_um,6.26597e+06
-hit_concentrator_compact,bench_frame_hits,60
-hit_concentrator_compact,bench_load_end_ns,19906
-hit_concentrator_compact,bench_load_start_ns,4787
-hit_concentrator_compact,cell_area_um2,989238
-hit_concentrator_compact,core_area_um2,4.20379e+06
-hit_concentrator_compact,die_area_um2,4.29348e+06
-hit_concentrator_compact,excepted_endpoints,1614
-hit_concentrator_compact,exceptions,15
-hit_concentrator_compact,hold_slack_ns,0.104694
-hit_concentrator_compact,max_delays_ns,10
-hit_concentrator_compact,period_ns,11.904
-hit_concentrator_compact,power_mw,108.336
-hit_concentrator_compact,setup_slack_ns,1.44365
-hit_concentrator_compact,synth_cells,64972
-hit_concentrator_compact,timed_endpoints,89496
-hit_concentrator_compact,wire_length_um,5.60076e+06
-hit_concentrator_stepping_b_compact,bench_frame_hits,63
-hit_concentrator_stepping_b_compact,bench_load_end_ns,19906
-hit_concentrator_stepping_b_compact,bench_load_start_ns,4787
-hit_concentrator_stepping_b_compact,cell_area_um2,989238
-hit_concentrator_stepping_b_compact,core_area_um2,4.20379e+06
-hit_concentrator_stepping_b_compact,die_area_um2,4.29348e+06
-hit_concentrator_stepping_b_compact,excepted_endpoints,1614
-hit_concentrator_stepping_b_compact,exceptions,15
-hit_concentrator_stepping_b_compact,hold_slack_ns,0.104694
-hit_concentrator_stepping_b_compact,max_delays_ns,10
-hit_concentrator_stepping_b_compact,period_ns,11.428
-hit_concentrator_stepping_b_compact,power_mw,109.684
-hit_concentrator_stepping_b_compact,setup_slack_ns,0.967648
-hit_concentrator_stepping_b_compact,synth_cells,64972
-hit_concentrator_stepping_b_compact,timed_endpoints,89496
-hit_concentrator_stepping_b_compact,wire_length_um,5.60076e+06
