@@ -2545,9 +2545,10 @@ Release 1.4 layouts
 Every layout starts from release 1.3's floorplan and global placement, to
 which the spares are added, and was judged at global routing by the router's
 last report and the congestion map (``make spare-congestion-map``), then by
-the sign-off's power and timing checks alone on the routed layout. Layouts 1
-to 4 and 6 to 8 are at the kits and islands named in the table; the
-release's are those of sections Reserve and Islands.
+the sign-off's power and timing checks alone on the routed layout. Each row
+changes the one above it but where it names another. Layouts 1 to 5 carry
+earlier kits with one ``buf_4``, one ``inv_2`` and one kit an island by the
+merge, and layouts 6 to 9 the kits of sections Reserve and Islands.
 
 .. list-table::
    :header-rows: 1
@@ -2572,7 +2573,7 @@ release's are those of sections Reserve and Islands.
      - 311
      - not run
    * - 3
-     - 57 islands, 1,879 spares
+     - as 1, with 57 islands and 1,879 spares
      - 77
      - 3.24 to 3.43
      - 317

@@ -3,9 +3,9 @@ Hit concentrator release notes
 
 The hit concentrator core is the flat digital core of the wire-chamber
 trigger hit concentrator, in sky130A with eight 256 x 32 SRAMs. It is
-released in pairs of revisions. The base runs the core clock at 84.0 MHz
-(11.904 ns), and stepping B at 87.5 MHz (11.428 ns) is a timing ECO round
-on the routed base. Each revision is signed off as a level of its own,
+released in pairs of revisions, but for release 1.4, which has a base
+alone. The base runs the core clock at 84.0 MHz (11.904 ns), and stepping B
+at 87.5 MHz (11.428 ns) is a timing ECO round on the routed base. Each revision is signed off as a level of its own,
 which is a sign-off configuration in ``signoff/``. The RTL of release 1.0 is frozen at commit dc39333. Later
 releases apply ``eco/queue_fix.patch`` to a copy of it, and their testbench
 is the frozen one with ``eco/queue_fix_bench.patch``, so each earlier
@@ -20,6 +20,11 @@ release can still be rebuilt from the same checkout.
      - Levels (base, stepping B)
      - Die and pins
      - State
+   * - 1.4
+     - 2,257 spare cells on release 1.3's die
+     - ``hit_concentrator_spare``
+     - release 1.3's, pin-compatible
+     - signed off, SIGNOFF PASS with 30 checks (``runs/spare_release.rst``)
    * - 1.3
      - release 1.2's function on a die 16.1% smaller
      - ``hit_concentrator_compact``,
@@ -51,6 +56,77 @@ that rest on the SRAM's typical-only view are estimates. This holds for
 every power and IR drop figure, where each SRAM is taken at 5 mW with both
 ports active, and for every timing arc through an SRAM.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function and netlist on release 1.3's outline,
+pins, SRAM places and power grid, with 2,257 spare cells in 57 islands, so
+that a later fix needs new metal only. Its base layers are the base of
+every later change of the compact die. Its level is
+``hit_concentrator_spare`` at 84.0 MHz, with release 1.3's limits (power at
+most 108.6 mW). Stepping B of the compact die with spares comes with the
+next release, as a metal-only round on these base layers.
+
+* The netlist is release 1.3's synthesized netlist byte for byte, and the
+  floorplan is release 1.3's floorplan byte for byte. The sign-off holds
+  pins, pin order and outline to release 1.3's routed base, and the
+  project's floorplan check holds the SRAM places and the supply grid to
+  release 1.3's floorplan.
+* The spares are added after global placement, tied low and held from
+  repair: a clock gate, an inverter, two delay cells and two diodes beside
+  each of the 16 SRAM clock pins for gating each port by its chip select, a
+  buffer, a clock gate and two diodes beside each of the nine RTL clock
+  gates, and 73 kits of 25 logic cells sized from release 1.1's queue fix
+  (hit concentrator plan, section Release 1.4 spare cells).
+* A placement density of 0.555 holds the overflow at global routing to 35
+  tracks, against 72 in release 1.3. A repeater feeds each SRAM clock
+  driver whose feed starts over 300 um away.
+* Clock gate copies were judged on six pairs of near placements and are
+  not used.
+* ``make spare-trial`` makes both foreseen changes on a copy of the routed
+  layout with the spares alone and routes them clean.
+
+Release 1.4 is signed off by one clean ``make signoff SIGNOFF_ARGS=--record``
+of commit 58e15c9 (record ``runs/spare_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Goal
+     - Release 1.4
+   * - Verdict
+     -
+     - SIGNOFF PASS (30 checks)
+   * - Power at the workload
+     - at most 108.6 mW
+     - 108.53 mW
+   * - Setup slack at ss
+     - at least 0
+     - +0.577 ns
+   * - Hold slack at ff
+     - at least 0
+     - +0.079 ns
+   * - Static IR drop, worst rail
+     - at most 2%
+     - 0.28%
+   * - Clock-pin slew at typical
+     - at most 150 ps
+     - 112.9 ps
+   * - Utilization at sign-off
+     -
+     - 61.0%
+   * - Global routing overflow, last report
+     - no worse than release 1.3 (72 tracks)
+     - 35 tracks on 35 edges
+
+Release 1.4 leaves open its overflow of 35 tracks, its starting utilization
+of 55.0% against the specification's 48%, the clock tree's insertion of
+3.57 to 3.75 ns against the plan's 3.6 ns, a power margin of 0.07 mW, and
+the trial's delay cell case (section Release 1.4 layouts of the plan and
+the record).
 
 Release 1.3
 -----------

@@ -325,3 +325,12 @@ with no violation in every routed run.
      - 35 (last report)
      - 0
      - 108.53 mW
+   * - ``spare_release.rst`` (release 1.4, whole sign-off)
+     - 58e15c9, clean make signoff
+     - GDS, whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.577
+     - 0
+     - +0.079
+     - 35 (last report)
+     - 0
+     - 996,996 um2, 108.5 mW
