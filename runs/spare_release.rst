@@ -403,8 +403,12 @@ nets. The router left no violation and the antenna check none. With the
 plan's margin of 0.05 ns, link 2's port 0 input ``addr0[1]`` fell to
 0.041 ns of hold at ff, the trial put the s2p0 island's delay cell ahead of
 it, and then stopped on its own check that every cell keeps its master and
-place, because a filler cell had changed and three cells had been added
-while that fix was routed. That case is open. The same trial with a hold
+place. While that fix was routed, the router's own antenna repair at the
+end of its incremental global route put a new diode on the delay cell's
+net, moving a filler cell for it, which a change of metal only cannot do.
+For the edit itself the router had mended six nets with jumpers to a
+higher metal alone, as the plan has it. A metal-only fix would join a spare
+diode or take a jumper there instead, and that case is open. The same trial with a hold
 margin of 0 needs no delay cell and passes every step: setup stays at
 +0.515 ns at ss and hold falls from +0.105 to +0.041 ns at ff (the trial's
 own extraction with the kit's rules), which meets the sign-off's limit of
