@@ -334,3 +334,13 @@ with no violation in every routed run.
      - 35 (last report)
      - 0
      - 996,996 um2, 108.5 mW
+   * - ``spare_release.rst`` (release 1.4, release bars)
+     - 58e15c9 build, in the checkout
+     - ``signoff run --release``: SIGNOFF PASS (32 checks), recorded
+       figures matched
+     - +0.577
+     - 0
+     - +0.079
+     - 35 (last report)
+     - 0
+     - 996,996 um2, 108.5 mW
