@@ -201,9 +201,10 @@ in a fresh clone of commit 914ce1f (record ``runs/compact_release.rst``).
 Release 1.3 leaves open its global routing overflow of 72 tracks on 65
 edges at SRAM corners, its starting utilization of 55.0% against the
 specification's 48%, the clock tree's insertion of 3.82 to 3.99 ns against
-the plan's 3.6 ns, and the release run of stepping B, which was stopped
-unfinished before the release was recorded. The release run of the base passed
-(SIGNOFF PASS, 31 checks).
+the plan's 3.6 ns. The release run of the base passed (SIGNOFF PASS, 31
+checks). That of stepping B was stopped unfinished before the release was
+recorded, and passed with release 1.4's work (SIGNOFF PASS, 32 checks,
+record ``runs/spare_release.rst``).
 
 Release 1.2
 -----------

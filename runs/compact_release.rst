@@ -402,6 +402,8 @@ recorded figures matched (``runs/excerpts/release_compact.txt``).
 
 The same run on stepping B was started at 10:16 and stopped at 11:03,
 after the first nine of its checks had passed, because it could not end before the
-release was landed. Stepping B has no release run on record. Not
+release was landed. Stepping B's release run passed later, with release
+1.4's work (SIGNOFF PASS, 32 checks, record Release 1.4 spare cells and
+sign-off). Not
 run either: the trial layouts' own ``--only`` timing and power runs (layouts 1 and 3 to 5 were judged by their overflow and
 tree alone, layout 2 by the flow's timing and then the whole sign-offs).

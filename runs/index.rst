@@ -344,3 +344,13 @@ with no violation in every routed run.
      - 35 (last report)
      - 0
      - 996,996 um2, 108.5 mW
+   * - ``spare_release.rst`` (release 1.3 stepping B, release bars)
+     - 914ce1f build, in the checkout
+     - ``signoff run --release``: SIGNOFF PASS (32 checks), recorded
+       figures matched
+     - +0.968
+     - 0
+     - +0.105
+     - routing kept
+     - 0
+     - 109.7 mW

@@ -456,5 +456,7 @@ matched, but its faults check crashed when the disk filled again at 14:22,
 so it ended SIGNOFF FAIL (ERROR faults,
 ``runs/excerpts/release_stepping_b_compact_disk_full.txt``). A crash is no
 pass, and that run does not count. The third was stopped by the memory
-guard that kept the clean run alive, and the fourth was started alone at
-15:56 with 8 threads.
+guard that kept the clean run alive. The fourth ran alone with 8 threads
+from 15:56 to 16:49 and gave SIGNOFF PASS with 32 checks, the lock check
+passing and the 18 recorded figures matched
+(``runs/excerpts/release_stepping_b_compact.txt``).
