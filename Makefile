@@ -1239,7 +1239,7 @@ WINDOW_FIX_RESULTS := $(WINDOW_FIX_ORFS)/results/sky130hd/$(TOP)/window_fix
 
 window-fix-eco: private SRAM_LIB := $(SPARE_FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 window-fix-eco: spare-final
-	$(call stage,window-fix-eco,$(SPARE_FLOW)/final.odb eco/window_fix.tcl eco/spare_edit.tcl eco/load.tcl scripts/window_fix_points.py \
+	$(call stage,window-fix-eco,$(SPARE_FLOW)/final.odb eco/window_fix.tcl eco/spare_edit.tcl eco/load.tcl scripts/window_fix_points.py eco/window_fix_join_activity.tsv \
 			flow/spare/kits.txt flow/spare/islands.txt flow/pre_global_route.tcl flow/routing_layers.tcl $(CONSTRAINTS),\
 		mkdir -p $(WINDOW_FIX_ECO) && \
 		$(call window_fix_run,$(SPARE_FLOW)/final.odb,$(WINDOW_FIX_ECO)) > $(WINDOW_FIX_ECO)/eco.log 2>&1 \

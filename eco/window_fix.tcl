@@ -247,26 +247,54 @@ proc limit_violations {report} {
 }
 set limits_before [limit_violations $output/limits_before.rpt]
 
-# Choose for each clock gate enable the input of its driver with the most
-# setup slack, so that the sweep joins the enable off its latest path, among
-# inputs whose own driver is of size 2 or more where there is one, since
-# that driver then carries a wire to an island
+# Choose for each clock gate enable the input of its driver that toggles
+# least in release 1.4's workload run, so that the gate added there stays
+# quiet, among inputs with 2 ns of setup slack whose own driver is of size 2
+# or more, since that driver then carries a wire to an island. Where no
+# input qualifies, take the one with the most slack, a strong driver first.
+proc ranks_above {key other} {
+    foreach a $key b $other {
+        if {$a > $b} { return 1 }
+        if {$a < $b} { return 0 }
+    }
+    return 0
+}
+set join_table [expr {[info exists ::env(JOIN_ACTIVITY)] ? $::env(JOIN_ACTIVITY) : "eco/window_fix_join_activity.tsv"}]
+set join_rates {}
+set channel [open $join_table r]
+while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || $line eq ""} continue
+    lassign [split $line \t] link pin net rate
+    dict set join_rates $link,$pin $rate
+}
+close $channel
+set join_count 0
 set enable_choice {}
 dict for {link inputs} $enable_inputs {
     set best ""
     foreach input $inputs {
-        set slack [get_property [sta::db_to_sta_pin [lindex $input 1]] slack_max]
+        set iterm [lindex $input 1]
+        set pin [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        if {![dict exists $join_rates $link,$pin]} { fail "$join_table has no toggle rate for link $link input $pin" }
+        incr join_count
+        set rate [dict get $join_rates $link,$pin]
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
         set size 0
         set driver_master [[[net_driver [lindex $input 0]] getInst] getMaster]
         regexp {_(\d+)$} [$driver_master getName] -> size
         set strong [expr {$size >= 2}]
-        say [format "link %s: enable input %s, driver %s, slack %.3f ns" $link \
-            [plain [[[lindex $input 1] getInst] getName]]/[[[lindex $input 1] getMTerm] getName] [$driver_master getName] $slack]
-        if {$best eq "" || $strong > [lindex $best 0] || ($strong == [lindex $best 0] && $slack > [lindex $best 1])} {
-            set best [list $strong $slack {*}$input]
+        set fit [expr {$strong && $slack >= 2.0}]
+        say [format "link %s: enable input %s, driver %s, %.3g toggles/s, slack %.3f ns" $link $pin \
+            [$driver_master getName] $rate $slack]
+        set key [list $fit [expr {$fit ? -$rate : 0}] $strong $slack]
+        if {$best eq "" || [ranks_above $key [lindex $best 0]]} {
+            set best [list $key {*}$input]
         }
     }
-    dict set enable_choice $link [lrange $best 2 end]
+    dict set enable_choice $link [lrange $best 1 end]
+}
+if {$join_count != [dict size $join_rates]} {
+    fail "$join_table lists [dict size $join_rates] inputs, the netlist has $join_count"
 }
 say [format "before: setup WNS %.3f ns at ss, hold WNS %.3f ns at ff, %d pins over a slew or load limit" \
     $setup_before $hold_before $limits_before]
@@ -334,13 +362,99 @@ for {set link 0} {$link < 8} {incr link} {
         [microns [manhattan [dict get $centres $link] [dict get $island_xy $island]]]]
 }
 
-# Form the sweep's complement beside the window control. Every edit takes
-# the complement, so that one tree of buffers carries it.
+# Form the sweep beside the window control: the single open window state's
+# complement, a spare register that holds it from the cycle before, and a
+# second that takes the state's start and gives the sweep in the cycle after
+# it, inverted for the tree. Every edit takes the complement, so that one
+# tree of buffers carries it.
 set open_second [dict get $sources open_valid\[1\]]
 set closing [dict get $sources closing]
-set control_xy [pin_xy [net_driver $closing]]
+set closing_q [net_driver $closing]
+set closing_flop [$closing_q getInst]
+set control_xy [pin_xy $closing_q]
+foreach pin {CLK RESET_B SCE SCD} {
+    if {[$closing_flop findITerm $pin] eq "NULL" || [[$closing_flop findITerm $pin] getNet] eq "NULL"} {
+        fail "the closing register [plain [$closing_flop getName]] has no connected $pin"
+    }
+}
+set single_open_low [new_net single_open_low]
+add_or $open_second $closing $single_open_low $control_xy
+set before_n [new_net single_open_before_n]
+set before [new_net single_open_before]
+set sweep_next [new_net sweep_next]
+set sweep [new_net sweep]
+
+# The two registers are the pair of free spare flops of one island, within
+# 300 um of the window control, that lies nearest to the sinks of one core
+# clock leaf, since the clock wire that joins them toggles every cycle. Both
+# take that leaf, the closing register's reset and scan enable, and stand
+# in the scan chain just ahead of the leaf's register nearest to them, so
+# that the scan wires, which carry the registers' outputs, stay short too.
+# Each keeps its spare name, and registers.tsv records the register of the
+# reference netlist that it holds.
+set leaf_pins {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set flop [$iterm getInst]
+        if {[$flop findITerm SCD] eq "NULL" || [[$flop findITerm SCD] getNet] eq "NULL"} continue
+        dict lappend leaf_pins [$net getName] [list [pin_xy $iterm] $flop]
+    }
+}
+set island_flops {}
+foreach item [dict get $spares sdfrtp_1] {
+    lassign $item island index inst
+    if {![is_free $inst] || $island in $homes} continue
+    if {[manhattan $control_xy [$inst getLocation]] > 300 * [$block getDbUnitsPerMicron]} continue
+    dict lappend island_flops $island $inst
+}
+set best ""
+dict for {island flops} $island_flops {
+    if {[llength $flops] < 2} continue
+    set pair [lrange $flops 0 1]
+    dict for {leaf pins} $leaf_pins {
+        set cost 0
+        set target ""
+        foreach flop $pair {
+            set nearest ""
+            foreach pin $pins {
+                set distance [manhattan [lindex $pin 0] [pin_xy [$flop findITerm CLK]]]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [lindex $pin 1]] }
+            }
+            incr cost [lindex $nearest 0]
+            set target [lindex $nearest 1]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $pair $leaf $target] }
+    }
+}
+if {$best eq ""} { fail "no two free spare flops of one island within 300 um of the window control" }
+lassign $best cost pair leaf target
+set leaf_net [$block findNet $leaf]
+set chain [[$target findITerm SCD] getNet]
+set channel [open $output/registers.tsv w]
+puts $channel "# Written by eco/window_fix.tcl: layout instance, reference register"
+foreach flop $pair {d q register} [list $single_open_low $before_n single_open_before_n $sweep_next $sweep sweep] {
+    dict set ::taken [$flop getName] 1
+    connect $flop [list D $d Q $q SCD $chain CLK $leaf_net \
+        RESET_B [[$closing_flop findITerm RESET_B] getNet] SCE [[$closing_flop findITerm SCE] getNet]]
+    set chain $q
+    puts $channel "[plain [$flop getName]]\tu_window_control.$register\$_DFF_PP0_"
+    say [format "%s holds u_window_control.%s, %.0f um from the window control" [plain [$flop getName]] $register \
+        [microns [manhattan $control_xy [$flop getLocation]]]]
+}
+close $channel
+move_pin [$target findITerm SCD] $chain
+say [format "the two registers take %s, %.0f um from its nearest sinks, and are scanned ahead of %s" \
+    $leaf [microns $cost] [plain [$target getName]]]
+
+# The registers' own gates stand beside them, and the sweep's inverter
+# drives the wire back to the tree's root
+set flop_xy [pin_xy [[lindex $pair 0] findITerm CLK]]
+add_not $before_n $before $flop_xy
+add_cell nor2_1 [list A $single_open_low B $before Y $sweep_next] $flop_xy
 set sweep_low [new_net sweep_low]
-add_or $open_second $closing $sweep_low $control_xy
+add_not $sweep $sweep_low $flop_xy
 
 # Carry it to each link's island, where a buffer of that island drives the
 # link's edits. The near islands are fed by one buffer beside the window
@@ -485,6 +599,8 @@ report_checks -path_delay max -corner $slow -group_path_count 10 -format end
 report_checks -path_delay max -corner $slow
 report_checks -through [get_nets sweep_low] -path_delay max -corner $slow
 report_checks -through [get_nets sweep_low] -path_delay min -corner $fast
+report_checks -through [get_nets sweep_next] -path_delay min -corner $fast
+report_checks -through [get_nets single_open_low] -path_delay max -corner $slow
 
 # Write the edit and its record
 set channel [open $output/edits.txt w]

@@ -13,11 +13,14 @@ def = "build/window_fix/eco/final.def"
 gds = "build/window_fix/eco/final.gds"
 
 # A change of metal only: every cell keeps its master and place, the spares
-# that it uses included, and the clock tree is untouched
+# that it uses included, and the clock tree keeps its cells and places. Its
+# sinks gain the two spare registers that hold the sweep, on the core clock
+# leaf nearest to them.
 [frozen]
 start = "build/spare/flow/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.5 is a metal-only change of release 1.4, whose spare cells take the new logic, so that its base layers and the integrator's top are unchanged"
+except = ["spare_m0_22_sdfrtp_1", "spare_m0_23_sdfrtp_1"]
+reason = "release 1.5 is a metal-only change of release 1.4, whose spare cells take the new logic, so that its base layers and the integrator's top are unchanged; two spare registers of island m0 hold the sweep's state and take a clock leaf, which adds two sinks to the clock tree and no cell"
 
 # No cell is added, removed or resized
 [[goal]]
