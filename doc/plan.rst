@@ -2771,18 +2771,23 @@ quarter sent them in its frame, counted its own hit of that channel as
 DUPLICATE or lost a bin place to them. The same would hold for an open that
 the window timer replaces by a resync before it is sent.
 
-Release 1.5 sweeps such quarters. The window control asserts ``sweep`` while
-fewer than two windows are open at the core and no close is in progress
-(``!open_valid[1] && !closing``). Each ring buffer then clears every quarter
-that is not closed, and its clock gate opens for the clear. In steady
-operation two windows are always open, and a single window is open only
-from the open of a resync window until the next open. A resync window and
-the three after it are blank, and the windows that the resync closed are
-marked closed by then, so no quarter but a closed one holds a hit that must
-be sent. Two assertions hold this in every testbench run: a lone open window
-is a blank resync window, and no hit is stored while the sweep lasts. While
-the sweep lasts every ring buffer's clock gate is open, and in the workload
-run, whose start-up holds 167 such cycles of 3,348, that costs 1.72 mW.
+Release 1.5 sweeps such quarters. A single window is open at the core
+while fewer than two windows are open and no close is in progress
+(``single_open = !open_valid[1] && !closing``). The window control asserts
+``sweep`` for one cycle, the second of each such state, from a register
+that takes the state's start from a second register holding the state of
+the cycle before. Each ring buffer then clears every quarter that is not
+closed, and its clock gate opens for that cycle. In steady operation two
+windows are always open, and a single window is open only from the open of
+a resync window until the next open, which comes no sooner than the 16
+cycles of a drain. A resync window and the three after it are blank, and the
+windows that the resync closed are marked closed by then, so no quarter but
+a closed one holds a hit that must be sent, and no hit is stored while the
+state lasts. One clear in it therefore leaves every quarter that is not
+closed empty until the next window opens. Three assertions hold this in
+every testbench run: a lone open window is a blank resync window, no hit
+is stored while a single window is open, and the sweep falls inside that
+state and lasts one cycle. In the workload run the sweep comes twice.
 
 The sweep covers each way in which a quarter can take hits that no close
 will release:
@@ -2794,8 +2799,8 @@ will release:
   before any later window takes it.
 * An open absorbed by ``core_rst_n``. The core reset clears every quarter,
   the exp side holds its FIFO writes until it sees the release, and its
-  first window after the release is a resync. The sweep lasts from the
-  release until two windows are open again.
+  first window after the release is a resync, which leaves a single
+  window open and so brings a sweep.
 * An open replaced by a resync before it is sent. This happens only after a
   reset, when the windows are blank, and the resync window's sweep clears
   the quarter in any case.
@@ -2838,9 +2843,17 @@ at one input of the gate that drives it:
      - AND, or inverter and OR
 
 Only the complement ``sweep_n`` is carried. An OR beside the window control
-forms it, one buffer there feeds the islands within 1000 um, and another
-feeds two hub buffers 55% of the way to the far islands, the northern half
-on one hub. A buffer of each link's island then drives the link's gates, so
+forms the single open window state's complement from ``open_valid[1]`` and
+``closing``. Two spare flops of one island hold the RTL's
+``single_open_before_n`` and ``sweep``, with an inverter and a NOR beside
+them, and a second inverter there gives ``sweep_n``. The pair is the one
+within 300 um of the window control that lies nearest to the sinks of one
+core clock leaf, since that leaf's new wire toggles every cycle. Both take
+that leaf, the core reset and the scan enable, and stand in the scan chain
+just ahead of the leaf's flop nearest to them. The clock tree keeps its
+cells and places and gains these two sinks. Near the window control one
+buffer feeds the islands within 1000 um, and another feeds two hub buffers
+55% of the way to the far islands, the northern half on one hub. A buffer of each link's island then drives the link's gates, so
 that no buffer drives much over 1 mm of wire. Each link takes its gates
 from an island of its own, assigned so that the farthest link lies as near
 as it can (augmenting paths over the pairs nearest first, 52 to 186 um),
@@ -2848,9 +2861,15 @@ and each gate is the nearest free logic kit cell of its kind, so that the
 SRAM and gate kits stay for the two foreseen changes, a slower fallback
 (``a21o``, ``mux2``, ``or4``, ``and3``, a NAND or NOR as inverter)
 counting 100 um farther. The enable's driver is an OR of single inputs in
-every link, and the sweep joins at the input with the most setup slack
-among those with a driver of size 2 or more, so that it stays off the
-enable's latest path and no weak driver carries a wire to an island. The
+every link. The sweep joins at the input that toggles least in release
+1.4's workload run, among those with at least 2 ns of setup slack and a
+driver of size 2 or more, so that the new gate stays quiet, stays off the
+enable's latest path, and no weak driver carries a wire to an island.
+Where no input qualifies (link 5), it joins at the one with the most
+slack. The toggle rates stand in ``eco/window_fix_join_activity.tsv``,
+written by ``scripts/join_activity.py`` from the sign-off power check's
+activity of release 1.4, and the edit stops if that table and the netlist
+disagree on the inputs. The
 router cures antenna violations on the new wires with metal bridges alone
 (``-bridge_antennas``), so no diode is added. The script stops if any cell
 is added or moved, if a router or antenna violation is left, if any pin is
