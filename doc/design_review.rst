@@ -819,6 +819,13 @@ hit in the wrong frame, loses a hit that must be sent, or clears a quarter
 whose hits must still be sent. Findings E1 to E3 concern the documents and
 the test.
 
+The one-cycle sweep that replaced it was read again with the same
+documents. The reading worked both resets, time syncs, a drop or release in
+the sweep cycle, the length of the single open window state (at least 17
+cycles) and the reset release, and ran ten testbench tests with extra
+checks that no quarter that is not closed holds a hit after the sweep. No
+functional fault was found. Finding E4 concerns the documents.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 9 30 8 18
@@ -863,3 +870,12 @@ the test.
        to 90 ns after the open, where the open is taken.
      - fixed
      - ``absorbed_open``
+   * - E4
+     - The release notes, the integration notes, the plan's metal-only
+       change and this section still described the continuous sweep and its
+       power.
+     - minor
+     - Each now describes the one-cycle sweep, its two spare flops and its
+       power.
+     - fixed
+     - none (documents)

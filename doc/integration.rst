@@ -14,7 +14,7 @@ concentrator interface specification, and the design behind it in the hit
 concentrator plan.
 
 Release 1.5's figures come from its whole sign-off in the clean ``make
-signoff`` of commit 644a954 (record Release 1.5 quarter sweep and sign-off
+signoff`` of commit 68ed02c (record Release 1.5 quarter sweep and sign-off
 in ``runs/``). Release 1.4's figures come from its whole sign-off in the clean ``make signoff``
 of commit 58e15c9 (record Release 1.4 spare cells
 and sign-off in ``runs/``). The other figures in these notes come from the
@@ -44,16 +44,18 @@ release 1.5 is pin-compatible with releases 1.4 and 1.3 and has release
   release 1.4's. The sign-off holds pins, pin order, outline, placement and
   clock tree to release 1.4's routed layout (its ``frozen`` check), and adds,
   removes and resizes no cell.
-* The registers, the frame format, the clock gates and the scan chains are
-  release 1.4's. Your test patterns must come from the release 1.5 netlist,
-  because 92 spare cells now carry logic.
+* The frame format and the clock gates are release 1.4's. Two spare flops
+  now hold the window control's ``single_open_before_n`` and ``sweep`` and
+  keep their spare names (``spare_m0_22_sdfrtp_1`` and
+  ``spare_m0_23_sdfrtp_1``), and they stand in one of the core clock's scan
+  chains, which is two flops longer. Your test patterns must come from the
+  release 1.5 netlist, because 96 spare cells now carry logic.
 * Time the chip with release 1.5's hand-off views. The clock tree is
   release 1.4's, whose mean ``core_clk`` arrival at the flops is 3.799 ns
   at ss_100C_1v60.
-* Power at the workload is 110.25 mW against release 1.4's 108.53 mW,
-  over the goal of at most 108.6 mW, so release 1.5 is not signed off. The
-  sweep's open clock gates draw it while the first windows after a reset
-  open.
+* Power at the workload is 108.59 mW against release 1.4's 108.53 mW and
+  the goal of at most 108.6 mW. The sweep opens the ring buffers' clock
+  gates for one cycle after each resync.
 
 Release 1.5 has no stepping B.
 

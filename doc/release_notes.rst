@@ -25,7 +25,7 @@ earlier release can still be rebuilt from the same checkout.
      - the quarter sweep, by spare cells and new metal
      - ``hit_concentrator_window_fix``
      - release 1.4's, pin-compatible
-     - not signed off, power goal missed (``runs/window_fix_release.rst``)
+     - signed off, SIGNOFF PASS with 30 checks (``runs/window_fix_release.rst``)
    * - 1.4
      - 2,257 spare cells on release 1.3's die
      - ``hit_concentrator_spare``
@@ -71,16 +71,17 @@ that opens a window, when an ``exp_rst_n`` a few cycles later absorbed that
 open, stayed in the window's ring buffer quarter and was sent in a later
 window of the restarted timer, in place of that window's own hit on the
 channel. The RTL is release 1.4's with ``eco/window_fix.patch``: each ring
-buffer clears every quarter that is not closed while fewer than two windows
-are open at the core, which holds only after a resync or a core reset, when
-every open window is blank (hit concentrator plan, section Release 1.5
-quarter sweep). Its level is ``hit_concentrator_window_fix`` at 84.0 MHz,
+buffer clears every quarter that is not closed in the second cycle in which
+a single window is open at the core, which holds only after a resync, when
+every open window is blank and nothing is stored (hit concentrator plan,
+section Release 1.5 quarter sweep). Its level is ``hit_concentrator_window_fix`` at 84.0 MHz,
 with release 1.4's limits.
 
-* The change is made by 91 of release 1.4's spare cells and new metal on
-  release 1.4's routed layout. No cell is added, removed, resized or moved,
-  and the sign-off holds pins, pin order, outline, placement and clock tree
-  to release 1.4's layout.
+* The change is made by 96 of release 1.4's spare cells and new metal on
+  release 1.4's routed layout, two spare flops among them. No cell is
+  added, removed, resized or moved, and the sign-off holds pins, pin order,
+  outline, placement and clock tree to release 1.4's layout, the two flops'
+  clock connections excepted.
 * The project's equivalence check proves the layout's netlist equal to the
   patched RTL, register by register, and release 1.4's layout fails it.
 * The testbench adds the absorbed open test (``eco/window_fix_bench.patch``),
@@ -90,9 +91,8 @@ with release 1.4's limits.
   that it left open.
 
 Release 1.5's whole sign-off ran in one clean ``make signoff
-SIGNOFF_ARGS=--record`` of commit 644a954 (record
-``runs/window_fix_release.rst``). It passed 29 checks and failed ``goals``
-on power, so release 1.5 is not signed off.
+SIGNOFF_ARGS=--record`` of commit 68ed02c (record
+``runs/window_fix_release.rst``). It gave SIGNOFF PASS with 30 checks.
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +103,10 @@ on power, so release 1.5 is not signed off.
      - Release 1.5
    * - Verdict
      -
-     - SIGNOFF FAIL (29 checks passed, ``goals`` failed)
+     - SIGNOFF PASS (30 checks)
    * - Power at the workload
      - at most 108.6 mW
-     - 110.25 mW (release 1.4 108.53 mW)
+     - 108.59 mW (release 1.4 108.53 mW)
    * - Setup slack at ss
      - at least 0
      - +0.581 ns
@@ -118,16 +118,18 @@ on power, so release 1.5 is not signed off.
      - 0.28%
    * - Clock-pin slew at typical
      - at most 150 ps
-     - 116.5 ps
+     - 116.3 ps
    * - Cells added, removed, resized or moved
      - none
      - none
 
-The sweep opens the ring buffers' clock gates in each of its cycles, 167 of
-the workload run's 3,348, all at its start-up, which costs 1.72 mW there.
+An earlier form of the release swept for every cycle in which fewer than
+two windows were open, 167 of the workload run's 3,348, and its whole
+sign-off at commit 644a954 failed the power goal at 110.25 mW. The sweep
+now lasts one cycle after each resync, twice in the workload run.
 
-Release 1.5 has no stepping B. Its open items are its power and release
-1.4's, but for the trial's delay cell, which now routes with no diode.
+Release 1.5 has no stepping B. Its open items are release 1.4's, but for
+the trial's delay cell, which now routes with no diode.
 
 Release 1.4
 -----------

@@ -382,3 +382,22 @@ with no violation in every routed run.
      - 5 on the edit's nets
      - 0
      - 91 spares, no cell added, 110.25 mW
+   * - ``window_fix_release.rst`` (one-cycle sweep, runs 17 to 22)
+     - before f82ae77
+     - edit routed, timed with the kit's rules; power check alone for runs
+       18, 19 and 21
+     - -0.771 to +0.512
+     -
+     - +0.106 to +0.108
+     - 5 on the edit's nets
+     - 0
+     - 0 to 4 pins over a limit, 108.601 to 108.589 mW
+   * - ``window_fix_release.rst`` (release 1.5, one-cycle sweep)
+     - 68ed02c, clean make signoff
+     - GDS, whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.581
+     - 0
+     - +0.080
+     - 5 on the edit's nets
+     - 0
+     - 96 spares, no cell added, 108.59 mW

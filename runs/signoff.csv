@@ -151,11 +151,11 @@ hit_concentrator_window_fix,core_area_um2,4.20379e+06
 hit_concentrator_window_fix,die_area_um2,4.29348e+06
 hit_concentrator_window_fix,excepted_endpoints,1614
 hit_concentrator_window_fix,exceptions,15
-hit_concentrator_window_fix,hold_slack_ns,0.079891
+hit_concentrator_window_fix,hold_slack_ns,0.079928
 hit_concentrator_window_fix,max_delays_ns,10
 hit_concentrator_window_fix,period_ns,11.904
-hit_concentrator_window_fix,power_mw,110.254
-hit_concentrator_window_fix,setup_slack_ns,0.580952
-hit_concentrator_window_fix,synth_cells,64507
-hit_concentrator_window_fix,timed_endpoints,89496
-hit_concentrator_window_fix,wire_length_um,5.74446e+06
+hit_concentrator_window_fix,power_mw,108.589
+hit_concentrator_window_fix,setup_slack_ns,0.580603
+hit_concentrator_window_fix,synth_cells,64290
+hit_concentrator_window_fix,timed_endpoints,89506
+hit_concentrator_window_fix,wire_length_um,5.74558e+06

@@ -5,9 +5,12 @@ Release 1.5 is release 1.4 with the quarter sweep of the hit concentrator
 plan, section Release 1.5 quarter sweep: release 1.4's RTL with
 ``eco/window_fix.patch``, made by spare cells and new metal on release 1.4's
 routed layout (``make window-fix-final``). The figures of the edit come from
-its own log, timed with the kit's extraction rules, and the sign-off figures
-from the whole sign-off in the clean ``make signoff
-SIGNOFF_ARGS=--record`` of commit 644a954 (``runs/excerpts/clean_signoff_window_fix.txt``).
+its own log, timed with the kit's extraction rules. The release's sign-off
+figures come from the whole sign-off in the clean ``make signoff
+SIGNOFF_ARGS=--record`` of commit 68ed02c
+(``runs/excerpts/clean_signoff_window_fix.txt``), and those of the first,
+continuous sweep from the clean run of commit 644a954
+(``runs/excerpts/clean_signoff_window_fix_continuous.txt``).
 
 The fault
 ---------
@@ -192,8 +195,8 @@ ORs with true inputs, and
 the incremental global route left 5 tracks over the adjusted capacity on 5
 gcell edges, each with free tracks.
 
-Checks
-------
+Sign-off of the continuous sweep
+--------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
 644a954 with an empty build folder and an empty HOME. It built release
@@ -263,24 +266,222 @@ clock gate while it lasts. In the workload run it lasts from 0.82 to 1.29
 us and from 1.31 to 2.04 us, 167 of the run's 3,348 core cycles, while the
 first windows after the reset open, and the ring buffers' registers and
 SRAM clock pins, idle there in release 1.4, are clocked. The spares
-themselves draw 9.4 uW. A sweep of one cycle, the first after a resync
-window opens, needs one register of the previous sweep, which a spare flop
-can hold, and should bring the power back near release 1.4's. It is not
-made in this release.
+themselves draw 9.4 uW. The power row went to ``signoff/pending``, and
+the sweep was cut to one cycle (next section).
+
+One-cycle sweep
+---------------
+
+The sweep of commit 644a954 held every ring buffer's clock gate open for
+each cycle in which fewer than two windows were open, 167 of the workload
+run's 3,348 core cycles, and missed the power goal by 1.65 mW. Since no hit
+is stored while a single window is open, one clear in that state does the
+same work. ``eco/window_fix.patch`` now makes ``sweep`` a register that is
+high in the second cycle of each such state, set from ``single_open`` and a
+second register that holds ``!single_open`` of the cycle before. In the
+workload run the sweep comes twice. Three assertions hold the argument in
+every testbench run (no store while a single window is open, the sweep
+inside that state, the sweep one cycle long). A planted fault that sweeps
+for the whole state passes every frame check and fails the last assertion
+in the workload run:
+
+.. code-block:: text
+
+   ERROR: src/rtl/window_control.sv:150: [ProcAssertFail] concurrent assertion failed
+
+The twelve runs of the level and ``absorbed_open`` pass with the change,
+and the lost sweep fault still fails ``reset_min_absorbed``. The RTL was
+read again with the same documents as the first review, and worked by
+hand through both resets, time syncs, drops and releases in the sweep
+cycle, and the state's length (at least 17 cycles, the 16 of a drain and
+the acceptance). No functional fault was found, and the stale documents
+that the reading named are mended here (design review, section Release
+1.5).
+
+Each row is a run of the edit with the change, as before on release 1.4's
+routed database. Power is the sign-off's ``power`` check alone, on its own
+``--out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 11 11 28
+
+   * - Run
+     - Change
+     - Setup
+     - Hold
+     - Result
+   * - 17
+     - The sweep formed without a register (``single_open`` ANDed with
+       the register of the cycle before), one spare flop beside the window
+       control
+     - -0.698
+     - +0.106
+     - a second OR on the late path from ``closing``, taken 174 um away
+   * - 18
+     - The sweep from a register in the state's second cycle, two flops of
+       island m4 on the closing register's clock leaf, scanned ahead of it
+     - +0.510
+     - +0.106
+     - power 108.601 mW, 0.7 uW over the goal; the leaf's wire grew to
+       227 um; ``frozen`` named the flops' two clock connections, now
+       excepted by name
+   * - 19
+     - The pair of flops nearest to any core clock leaf's sinks (island m0,
+       leaf 204, 28 um), their gates beside them
+     - +0.511
+     - +0.106
+     - power 108.591 mW (the gates first stood at the window control, and a
+       ``nor2_1`` there drove 178 um over the slew limit)
+   * - 20
+     - The sweep joined at the quietest input of each enable's driver, by
+       release 1.4's toggle rates
+     - -0.771
+     - +0.108
+     - link 4's quiet input comes late through a ``nand4_1``, and a
+       ``nor2_1`` drove link 1's new wire over the slew limit
+   * - 21
+     - The quietest input among those with 2 ns of slack and a driver of
+       size 2 or more, else the previous rule
+     - +0.510
+     - +0.107
+     - the release: power 108.589 mW, 96 spares, 356 pins moved, 205 nets
+       routed again, 5 tracks over on 5 gcell edges, no router violation
+   * - 22
+     - The join gates from the island nearest to the input, another link's
+       excepted
+     - +0.512
+     - +0.108
+     - gates from 400 to 456 um away, 3 pins over the slew limit; not kept
+
+The toggle rates come from the sign-off power check's activity of release
+1.4 (``signoff run signoff/hit_concentrator_spare.toml --only power``,
+108.53 mW, as recorded), read by ``scripts/join_activity.py`` into
+``eco/window_fix_join_activity.tsv``. The joins moved from inputs toggling
+6.4 and 39.5 million times a second to 2.6 million at links 2 and 3. The
+edit stops when the table and the netlist disagree, and a table without
+link 3's input B stopped it with ``eco: FAIL ... has no toggle rate for
+link 3 input _072803_/B``.
+
+Against release 1.4's power check, run 21 draws 61.5 uW more, by instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Instances
+     - Added power (uW)
+   * - The two spare flops, clocked every cycle
+     - 8.0
+   * - The other spares, mostly the join gates of links 4, 5 and 7, whose
+       inputs toggle 32 to 40 million times a second
+     - 7.5
+   * - Clock buffers, the gated trees clocked in the two sweep cycles and
+       the new leaf wire
+     - 18.2
+   * - SRAMs, clocked in the two sweep cycles
+     - 7.7
+   * - Ring buffer registers and the rest
+     - 20.1
+
+Sign-off of the one-cycle sweep
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+68ed02c with an empty build folder and an empty HOME, from 05:06 to 06:57.
+It built release 1.4's layout and made the edit, and
+``scripts/compare_builds.py`` found the clone's release 1.4 database, DEF
+and GDS, the edit's database, DEF and GDS and the reference netlist byte
+for byte those of the checkout (GDS header dates aside). Every own check passed: the layout's equivalence with the
+patched RTL (strict, register by register, the two spare flops paired with
+``single_open_before_n`` and ``sweep`` without a name table) and release
+1.4's layout failing it, the scan flush (the core chain 3 two flops
+longer), the capture test, four-state outputs, the targets, the absorbed
+open test failing on release 1.4's RTL, and the edit points' self-test. The
+whole sign-off gave SIGNOFF PASS with 30 checks
+(``runs/excerpts/clean_signoff_window_fix.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1044 s
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  power        5 of 5 items passed, 3186 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 1494 s
+   SIGNOFF PASS hit_concentrator_window_fix: 30 passed; not applicable: lock, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Goal
+     - Release 1.4
+     - Continuous sweep
+     - One-cycle sweep
+   * - Power at the workload (mW)
+     - at most 108.6
+     - 108.53
+     - 110.25
+     - 108.589
+   * - Clock network, sequential, combinational (mW)
+     -
+     - 25.66, 25.33, 5.51
+     - 26.07, 25.79, 5.54
+     - 25.68, 25.35, 5.54
+   * - SRAMs (mW)
+     -
+     - 52.02
+     - 52.86
+     - 52.03
+   * - Setup slack at ss (ns)
+     - at least 0
+     - +0.577
+     - +0.581
+     - +0.581
+   * - Hold slack at ff (ns)
+     - at least 0
+     - +0.079
+     - +0.080
+     - +0.080
+   * - Static IR drop, clock-pin slew at typical
+     - 2%, 150 ps
+     - 0.28%, 112.9 ps
+     - 0.28%, 116.5 ps
+     - 0.28%, 116.3 ps
+   * - Spares used, cells added, removed, resized, moved
+     - none added
+     - 
+     - 91, 0, 0, 0, 0
+     - 96, 0, 0, 0, 0
+   * - Nets routed again (sign-off's count)
+     -
+     -
+     - 460
+     - 487
+
+The power goal is met by 11 uW. The two mutants that survive are those of
+the continuous sweep's draw: release 1.4's acknowledge mutant, and the ring
+buffer's ``!reset_n`` term inverted, which the first sweep after a core
+reset now masks, since it clears every quarter before any hit is stored.
+
 
 What was not run or stays open
 ------------------------------
 
-* Power: 110.25 mW against at most 108.6 mW (``signoff/pending``), so
-  release 1.5 is not signed off.
-* No ``signoff run --release`` was run, since an item is open.
-* Release 1.5 has no stepping B.
+* The power goal is met by 11 uW, so a further metal change of release 1.5
+  has almost no power to spend.
+* The release bars (``signoff run --release``) were started in the checkout at 06:59 and had not ended when this record was written.
+* Release 1.5 has no stepping B. With the kit's extraction rules at 11.428
+  ns its layout has +0.041 ns of setup slack at ss and +0.105 ns of hold at
+  ff, from a timing run of the edit's database alone.
 * The model of the testbench takes an ``exp_rst_n`` within 4 ticks of a
   window open as stimulus that it cannot judge, so the absorbed open test
   marks that window's frame optional and stops the model's timer at the
   reset, and sends no second hit on one channel beside such a reset.
-* A second mutant of the new draw survives: the ring buffer's ``!reset_n``
-  term in its gate enable inverted, which no test can show, because the
-  sweep holds the gate open during a core reset.
+* Two mutants survive (above). No test can show the second, since it
+  changes only when the ring buffers' clock gates open.
+* The join table's toggle rates are those of release 1.4's workload run;
+  they are not measured again on release 1.5.
 * The edit's own timing uses the kit's extraction rules; the sign-off's
   figures are above.
