@@ -1256,6 +1256,16 @@ window-fix-final: window-fix-eco views
 		$(call orfs_merge,$(WINDOW_FIX_ORFS),window_fix) && \
 		cp $(WINDOW_FIX_RESULTS)/6_final.gds $(WINDOW_FIX_ECO)/final.gds)
 
+# The enable joins' toggle rates, from the sign-off power check's activity
+# of release 1.4, outside the build and CI (about 20 minutes); the table is
+# committed, and the edit reads it
+.PHONY: window-fix-join-table
+window-fix-join-table: window-fix-eco
+	signoff run signoff/$(TOP)_spare.toml --only power -j $(SIGNOFF_THREADS) --out $(WINDOW_FIX)/join_power \
+		> $(WINDOW_FIX)/join_power.log 2>&1 || { tail -5 $(WINDOW_FIX)/join_power.log; exit 1; }
+	python3 scripts/join_activity.py $(WINDOW_FIX_ECO)/points.tsv $(WINDOW_FIX)/join_power/activity/activity.tcl \
+		eco/window_fix_join_activity.tsv
+
 # The project's own checks on release 1.5: equivalence of the layout with
 # the patched RTL (and release 1.4's layout must fail it), scan flush, the
 # capture test, four-state outputs, the targets and the absorbed open test

@@ -361,7 +361,9 @@ The toggle rates come from the sign-off power check's activity of release
 6.4 and 39.5 million times a second to 2.6 million at links 2 and 3. The
 edit stops when the table and the netlist disagree, and a table without
 link 3's input B stopped it with ``eco: FAIL ... has no toggle rate for
-link 3 input _072803_/B``.
+link 3 input _072803_/B``. ``make window-fix-join-table`` runs the power
+check of release 1.4 and the script again, and wrote the committed table
+byte for byte at commit f9bf82a.
 
 Against release 1.4's power check, run 21 draws 61.5 uW more, by instance:
 
