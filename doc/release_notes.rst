@@ -25,7 +25,7 @@ earlier release can still be rebuilt from the same checkout.
      - the quarter sweep, by spare cells and new metal
      - ``hit_concentrator_window_fix``
      - release 1.4's, pin-compatible
-     - signed off, SIGNOFF PASS with 30 checks (``runs/window_fix_release.rst``)
+     - signed off, SIGNOFF PASS with 30 checks, 32 in the release run (``runs/window_fix_release.rst``)
    * - 1.4
      - 2,257 spare cells on release 1.3's die
      - ``hit_concentrator_spare``
@@ -92,7 +92,7 @@ with release 1.4's limits.
 
 Release 1.5's whole sign-off ran in one clean ``make signoff
 SIGNOFF_ARGS=--record`` of commit 68ed02c (record
-``runs/window_fix_release.rst``). It gave SIGNOFF PASS with 30 checks.
+``runs/window_fix_release.rst``). It gave SIGNOFF PASS with 30 checks. The release bars (``signoff run --release``) then gave SIGNOFF PASS with 32 checks, the lock check included, and the 18 recorded figures matched.
 
 .. list-table::
    :header-rows: 1

@@ -401,3 +401,13 @@ with no violation in every routed run.
      - 5 on the edit's nets
      - 0
      - 96 spares, no cell added, 108.59 mW
+   * - ``window_fix_release.rst`` (release 1.5, release bars)
+     - 68ed02c build, in the checkout
+     - ``signoff run --release``: SIGNOFF PASS (32 checks), recorded
+       figures matched
+     - +0.581
+     - 0
+     - +0.080
+     - 5 on the edit's nets
+     - 0
+     - 108.59 mW

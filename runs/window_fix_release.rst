@@ -462,6 +462,12 @@ whole sign-off gave SIGNOFF PASS with 30 checks
      - 460
      - 487
 
+``signoff run --release`` then ran in the checkout at commit 68ed02c, on
+its build of the same layout and with the clean run's figures in
+``runs/signoff.csv``, from 06:59 to 08:21, and gave SIGNOFF PASS with 32
+checks. The lock check passed, and the 18 recorded figures matched
+(``runs/excerpts/release_window_fix.txt``).
+
 The power goal is met by 11 uW. The two mutants that survive are those of
 the continuous sweep's draw: release 1.4's acknowledge mutant, and the ring
 buffer's ``!reset_n`` term inverted, which the first sweep after a core
@@ -473,7 +479,6 @@ What was not run or stays open
 
 * The power goal is met by 11 uW, so a further metal change of release 1.5
   has almost no power to spend.
-* The release bars (``signoff run --release``) were started in the checkout at 06:59 and had not ended when this record was written.
 * Release 1.5 has no stepping B. With the kit's extraction rules at 11.428
   ns its layout has +0.041 ns of setup slack at ss and +0.105 ns of hold at
   ff, from a timing run of the edit's database alone.
