@@ -839,8 +839,9 @@ functional fault was found. Finding E4 concerns the documents.
    * - E1
      - A reset 5 ns after the second edge after tick 0 of a window lets a
        second hit of the absorbed window on the same channel pass the hit
-       FIFO, and it counts DUPLICATE, against the rule that such a hit
-       counts STORED or CLOSED. A late hit of the window before is sent in
+       FIFO, and it counts DUPLICATE, against the interface
+       specification's rule of that time, that such a hit counts STORED or
+       CLOSED. A late hit of the window before is sent in
        that window's frame.
      - minor
      - The interface specification (section Resets) counts such a hit by

@@ -2805,9 +2805,9 @@ will release:
   reset, when the windows are blank, and the resync window's sweep clears
   the quarter in any case.
 
-A hit of such a window is counted when it reaches the core, as STORED or as
-CLOSED, and is then cleared, so it is never sent (hit concentrator interface
-specification, section Resets).
+A hit of such a window is counted when it reaches the core and is then
+cleared, so it is never sent (hit concentrator interface specification,
+section Resets).
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
